@@ -1,0 +1,387 @@
+.. ==============================================================
+.. interface.rst  Ports, registers, word formats and commands
+.. ==============================================================
+
+=====================================
+Bahia-CFAR interface specification
+=====================================
+
+Bahia-CFAR takes correlated magnitudes of four lidar channels on one
+64-bit AXI4-Stream, finds targets with an ordered-statistic CFAR, removes
+the code sidelobes of up to two strong targets per channel and shot, and
+sends detections, one end-of-shot word per channel and shot, and
+configuration replies on a 32-bit AXI4-Stream. A 137-bit waveform bus
+passes through on its own clock. This document gives everything that is
+seen at the ports. The detection arithmetic is given in section 6 and
+the ordering rules in section 7. ``R`` stands for the parameter
+``REF_CELLS`` (6 to 12, 8 by default) throughout.
+
+1. Ports
+========
+
+The ports are listed below by interface. Every interface has one die
+edge, given in the floorplan section of the design plan.
+
+.. table:: Ports
+
+   ======================  ===  =====  ========  ==============================================
+   Port                    Dir  Width  Clock     Function
+   ======================  ===  =====  ========  ==============================================
+   ``clk_core``            in   1      \-        Detector clock, 120 MHz
+   ``rst_core_n``          in   1      async     Core reset, active low
+   ``s_axis_tdata``        in   64     clk_core  Ingress data, shot bins or a command
+   ``s_axis_tvalid``       in   1      clk_core  Ingress valid
+   ``s_axis_tready``       out  1      clk_core  Ingress ready
+   ``s_axis_tlast``        in   1      clk_core  Last beat of a shot or of a command packet
+   ``s_axis_tuser``        in   1      clk_core  0 for shot data, 1 for a command
+   ``m_axis_tdata``        out  32     clk_core  Egress word
+   ``m_axis_tvalid``       out  1      clk_core  Egress valid
+   ``m_axis_tready``       in   1      clk_core  Egress ready
+   ``m_axis_tlast``        out  1      clk_core  Set on end-of-shot words and replies
+   ``clk_cap``             in   1      \-        Capture clock, 100 MHz, asynchronous
+   ``rst_cap_n``           in   1      async     Capture reset, active low
+   ``cap_in_data``         in   128    clk_cap   Waveform data in
+   ``cap_in_valid``        in   1      clk_cap   Waveform valid in
+   ``cap_in_side``         in   8      clk_cap   Waveform sideband in
+   ``cap_out_data``        out  128    clk_cap   Waveform data out, two cycles later
+   ``cap_out_valid``       out  1      clk_cap   Waveform valid out
+   ``cap_out_side``        out  8      clk_cap   Waveform sideband out
+   ``scan_en``             in   1      \-        Scan shift enable and clock-gate test enable
+   ``test_mode``           in   1      \-        Test mode, bypasses the reset synchronizers
+   ``scan_in``             in   8      \-        Scan chain inputs, chain 7 on clk_cap
+   ``scan_out``            out  8      \-        Scan chain outputs
+   ======================  ===  =====  ========  ==============================================
+
+The AXI4-Stream ports follow the usual handshake. A beat is transferred
+in a cycle in which valid and ready are both high. ``m_axis_tvalid``
+stays high until the word is taken, and the word does not change while
+it waits. ``s_axis_tready`` may fall and rise in any cycle.
+
+2. Modes
+========
+
+The block has three modes, set by the two test inputs. The clock ports
+carry the tester clock in the test modes.
+
+.. table:: Modes
+
+   =========  ===========  =============  ================  ================
+   Mode       ``scan_en``  ``test_mode``  ``clk_core``      ``clk_cap``
+   =========  ===========  =============  ================  ================
+   func       0            0              8.333 ns          10.0 ns
+   shift      1            1              40 ns             40 ns
+   capture    0            1              40 ns             40 ns
+   =========  ===========  =============  ================  ================
+
+In test mode each reset input drives its domain directly, without the
+synchronizer, so the tester controls it.
+
+3. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. A reset must be held low for at least
+four cycles of its own clock, with that clock running. The other domain
+keeps running.
+
+While ``rst_core_n`` is low, and until its synchronizer releases the
+domain two ``clk_core`` cycles after it rises, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. ``s_axis_tready`` rises within four cycles of
+the rising edge of ``rst_core_n`` unless section 4.5 holds it low. All state of the
+core domain returns to its reset value: the per-channel registers, the
+shot counter, the credits and every FIFO. Words that had not left the
+egress are lost. A beat may be offered in the first cycle after the
+reset ends and is accepted as soon as ``s_axis_tready`` rises. The
+envelope table keeps no defined contents across a core reset or power
+up, so the host writes it again after either. The registers that drive
+the SRAM pins are cleared synchronously, so no SRAM write is started
+while the reset is low.
+
+While ``rst_cap_n`` is low, and until its synchronizer releases the
+domain two ``clk_cap`` cycles after it rises, ``cap_out_valid`` is low. ``cap_in_valid`` is not sampled then,
+so a word offered during that time is lost. ``cap_out_data`` and
+``cap_out_side`` are not reset and carry no meaning while
+``cap_out_valid`` is low.
+
+4. Ingress
+==========
+
+4.1 Shot data
+-------------
+
+A beat with ``s_axis_tuser`` low is shot data. A shot is a sequence of
+such beats. Beat ``b`` of a shot carries bin ``b`` of channel ``c`` in
+``s_axis_tdata[16c+15:16c]``, as an unsigned 16-bit magnitude. A full
+shot is 512 beats, with ``s_axis_tlast`` on beat 511.
+
+A shot ends at the first of its beats that has ``s_axis_tlast`` high or
+that is its beat 511. Its length ``N`` is the number of its beats. A shot
+with ``N`` < 512 is processed with ``N`` bins and sets the length error
+of all four end-of-shot words. A beat 511 with ``s_axis_tlast`` low ends
+the shot and sets the length error too, and the shot-data beats that
+follow it are then discarded up to and including the next one with
+``s_axis_tlast`` high. Discarded beats are accepted at full rate.
+Commands among them are executed.
+
+The per-channel registers are sampled when a shot's first beat is
+accepted. A register write in the beat just before it takes effect for
+that shot.
+
+4.2 Commands
+------------
+
+A beat with ``s_axis_tuser`` high is one command. Commands come in
+packets whose last beat has ``s_axis_tlast`` high, and the packet
+boundary has no other meaning. Commands are executed in stream order,
+so a read returns the value of every earlier write. The command format
+is given below. Reserved bits are written as zero and are ignored.
+
+.. table:: Command beat
+
+   ===========  ========  ==================================================
+   Bits         Field     Meaning
+   ===========  ========  ==================================================
+   [63:60]      opcode    1 register write, 2 register read, 3 table write,
+                          4 table read, any other value no operation
+   [59:58]      tag       Returned in the reply of a read
+   [57:40]      \-        Reserved
+   [39:32]      address   Register address (table 3) or table address
+   [31:16]      \-        Reserved
+   [15:0]       data      Write data
+   ===========  ========  ==================================================
+
+A command that arrives while a shot is open (after its first beat and
+before the beat that ends it) is executed as usual and sets the
+configuration error of that shot's four end-of-shot words.
+
+A read produces one reply word on the egress (section 5). A write and a
+no operation produce nothing.
+
+4.3 Per-channel registers
+-------------------------
+
+Each channel has four registers. The register address is
+``{4'b0000, channel[1:0], register[1:0]}``. A read of an address with
+bits [7:4] not zero returns 0, and a write there is ignored.
+
+.. table:: Per-channel registers
+
+   ========  =======  =====  ==================  =================================================
+   Register  Name     Bits   Reset value         Meaning
+   ========  =======  =====  ==================  =================================================
+   0         code     3      channel number      Envelope set used for this channel's masking
+   1         scale    8      0x30 (3.0)          Threshold factor, unsigned 4.4 fixed point
+   2         rank     5      ``R + R/2``         Order statistic, legal from 1 to ``2R``
+   3         strong   16     0xFFFF              Strong-target threshold
+   ========  =======  =====  ==================  =================================================
+
+A register reads back as written, zero-extended to 16 bits. Only the
+register's own bits are stored. A rank outside 1 to ``2R`` is legal to
+write. A shot that samples it uses 1 in place of 0 and ``2R`` in place
+of a larger value, and sets the configuration error of that channel's
+end-of-shot word.
+
+4.4 Envelope table
+------------------
+
+The table holds eight envelopes of 32 entries, one per code. Entry ``k``
+of code ``m`` is at address ``32m + k`` and is the sidelobe level at a
+distance of ``k`` bins, as an unsigned Q0.16 fraction of the target's
+amplitude. Its contents are undefined after power up and after a core
+reset.
+
+When a shot ends, each lane copies the 32 entries of its channel's code,
+as sampled at the shot's first beat, from the table. The copies run in
+lane order and take about 131 cycles. A command is accepted only while
+no copy is running, so a table write takes effect from the next shot
+whose last beat follows it in the stream.
+
+4.5 Ready
+---------
+
+``s_axis_tready`` is low in these cases:
+
+- during reset and for two cycles after it (section 3)
+- for a shot-data beat, while any lane has no detector-FIFO credit
+  (section 7.3)
+- for ``R`` + 2 flush steps after each shot's last beat, each of which
+  also needs a credit from every lane
+- for a beat that would end a shot, until every lane has finished the
+  previous shot, with its end-of-shot word sent
+- for a command, while an envelope copy runs, and for a read, while the
+  reply FIFO is full
+
+5. Egress
+=========
+
+Every egress word carries its type in bits [31:30]. The word formats
+are given below.
+
+.. table:: Egress words
+
+   =============  =======  ===========  ==========================================================
+   Word           [31:30]  [29:28]      [27:0]
+   =============  =======  ===========  ==========================================================
+   Detection      00       channel      [27:26] pass (0, 1 or 2), [25] shot number bit 0,
+                                        [24:16] bin, [15:0] amplitude
+   End of shot    01       channel      [27:20] shot number, [19:18] strong count,
+                                        [17] length error, [16] configuration error,
+                                        [15:10] zero, [9:0] detection count
+   Reply          10       tag          [27:24] zero, [23:16] address, [15:0] read data
+   =============  =======  ===========  ==========================================================
+
+``m_axis_tlast`` is high on every end-of-shot word and every reply, and
+low on detections. Bit 15 of the end-of-shot word is reserved and reads
+0.
+
+The amplitude of a pass-0 detection is the bin's input value. The
+amplitude of a pass-1 or pass-2 detection is the bin's residual after
+that mask pass. The shot number counts shots from 0 after a core reset
+and wraps at 256. The strong count is the number of strong-target groups
+found in the shot (section 6.3), saturating at 3. The detection count is
+the number of detection words of the channel's shot, all passes.
+
+6. Detection
+============
+
+6.1 Window and threshold
+------------------------
+
+Bin ``i`` of a shot of ``N`` bins is the cell under test (CUT) ``i``.
+Its reference cells are bins ``i-R-2`` to ``i-3`` and ``i+3`` to
+``i+R+2``, with two guard cells on each side. A reference cell outside
+0 to ``N-1`` takes the value 65535 and is not a real cell. Let ``n`` be
+the number of real reference cells and ``q`` the shot's rank for the
+channel. The CUT uses the order statistic
+
+    ``k = ceil(q * n / (2R))``
+
+and ``X`` is the ``k``-th smallest of the ``2R`` reference values,
+counting from 1. CUT ``i`` with amplitude ``x`` is a detection when
+``k`` > 0 and
+
+    ``16 * x > scale * X``
+
+which is exact, with no rounding. With all cells real, ``k`` equals the
+rank.
+
+6.2 Strong candidates
+---------------------
+
+A detection is a strong candidate when ``x`` is at least the channel's
+strong threshold, ``x`` is not below bin ``i-1``, and ``x`` is above bin
+``i+1``. A neighbour outside the shot counts as 0 here, although it
+enters the window as 65535.
+
+6.3 Targets and strong count
+----------------------------
+
+The candidates are taken in bin order. The lane keeps at most two
+targets, never two within 31 bins of each other:
+
+1. If the kept target with the higher bin lies within 31 bins of the
+   candidate, the candidate replaces it when its amplitude is larger,
+   and is dropped otherwise.
+2. Otherwise, with fewer than two kept, the candidate is kept.
+3. Otherwise the candidate replaces the kept target of smaller amplitude
+   (the later one, on a tie) when its own amplitude is larger, and is
+   dropped otherwise.
+
+The strong count counts groups. A candidate starts a new group, and
+adds 1 to the count, when it is the shot's first candidate or lies more
+than 31 bins after the candidate that started the current group. A
+sidelobe within 31 bins of its target therefore never adds to the count.
+
+6.4 Mask passes and re-runs
+---------------------------
+
+Once the shot's last CUT has been judged and its envelope copy is in,
+the masker makes up to two passes over the shot's bank. Pass 1 takes the
+kept target of larger amplitude (the lower bin, on a tie) and pass 2 the
+other one. For a target at bin ``t``, the pass reads the residual ``r``
+at bin ``t``. When ``r`` is below the strong threshold the pass and its
+re-run are skipped. Otherwise every bin ``j`` from ``t-31`` to ``t+31``
+that lies in the shot is written, in ascending order, with
+
+    ``max(0, residual[j] - floor(r * E[|j-t|] / 65536))``
+
+where ``E`` is the channel's envelope copy. The re-run then judges
+every CUT from ``t-R-33`` to ``t+R+33`` that lies in the shot, in
+ascending order, by the rule of section 6.1 applied to the residual.
+Each detection gives a word with the pass number, whatever pass 0 found
+there. Re-runs find no strong candidates. Pass 2 starts after re-run 1
+has ended, so it sees the writes of pass 1. The end-of-shot word follows
+the last re-run, or the last judged CUT when no pass runs.
+
+7. Order and flow control
+=========================
+
+7.1 Order within a channel
+--------------------------
+
+The words of one channel and shot leave in this order: the pass-0
+detections in bin order, the pass-1 detections in bin order, the pass-2
+detections in bin order, and the end-of-shot word. The end-of-shot word
+of a shot is therefore its last word.
+
+A newer shot's pass-0 detections may leave while the older shot is
+still being masked, so the words of two shots can interleave in a
+channel. Bit 25 tells them apart. A word of shot ``s+2`` never leaves
+before the end-of-shot word of shot ``s``, because the beat that ends
+shot ``s+1`` waits for that word (section 4.5).
+
+7.2 Order between sources
+-------------------------
+
+The order of words between channels is free. Replies leave in command
+order. The egress first serves, in round robin, the lanes whose next
+word belongs to a shot whose last beat has been accepted. When no lane
+has such a word, it serves the other lane words and the replies in
+round robin. This keeps the older shot's words ahead of replies and of
+newer shots, so that a shot's latency bound holds under a stream of
+reads.
+
+7.3 Credits
+-----------
+
+Each lane has a detector FIFO of 16 words for pass-0 detections and a
+masker FIFO of 8 words for the pass-1 and pass-2 detections and the
+end-of-shot word. The ingress holds 16 credits for each lane's detector
+FIFO. Every accepted shot-data beat (discarded ones aside) and every
+flush step takes one credit from each lane. A lane returns the credit
+when that step proves to need no FIFO word and when a word leaves its
+detector FIFO. A detector FIFO therefore never overflows. The re-run
+engine waits while its masker FIFO is full. Nothing is dropped.
+
+7.4 Requests that meet
+----------------------
+
+The table below gives the outcome wherever two requests can meet on one
+resource.
+
+.. table:: Requests that meet on one resource
+
+   ===================================================  ==========================================================
+   Case                                                 Outcome
+   ===================================================  ==========================================================
+   Table command while a per-shot copy runs             The command waits until the copy ends
+   Register write and a shot's first beat               Stream order; the shot sees every earlier write
+   Table write and the copy of a shot                   Seen by the first shot whose last beat comes after it
+   Command inside an open shot                          Executed, and the shot's configuration error is set
+   Read after write to one address                      Returns the written value
+   Shot's last beat and a lane still masking            The beat waits until every lane has sent its end of shot
+   Detection FIFO and masker FIFO of one shot           Pass-0 words of the shot leave first
+   Older shot's words and newer words or replies        Older shot's words first (section 7.2)
+   Two reads                                            Replies in command order
+   Word order between channels                          Free
+   Beat in the first cycle after a reset ends           Waits for ``s_axis_tready``, then accepted as usual
+   ``cap_in_valid`` in the first cycle after reset      Not sampled until two ``clk_cap`` cycles after the reset
+   ===================================================  ==========================================================
+
+8. Pass-through
+===============
+
+``cap_out_data``, ``cap_out_valid`` and ``cap_out_side`` repeat
+``cap_in_data``, ``cap_in_valid`` and ``cap_in_side`` exactly two
+``clk_cap`` cycles later, through two register stages. No path joins
+the pass-through and the core clock.

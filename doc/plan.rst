@@ -1,0 +1,331 @@
+.. ==============================================================
+.. plan.rst  Bahia-CFAR block specification and plan
+.. ==============================================================
+
+==========================================
+Bahia-CFAR block specification and plan
+==========================================
+
+1. Design
+=========
+
+Bahia-CFAR is the detection block of a four-channel coded-pulse lidar
+receiver. Each channel fires a 31-chip pseudo-random code, and the
+correlator ahead of the block sends 16-bit magnitudes of 512 range bins
+per shot, one bin of every channel per beat, on a 64-bit AXI4-Stream.
+The block finds targets in each channel with an ordered-statistic CFAR
+(OS-CFAR) on a sliding sorted window. For up to two strong targets per
+channel and shot it subtracts the code's sidelobe envelope from a copy
+of the shot, clamped at zero, and searches the cleaned residual again.
+Detections, one end-of-shot word per channel and shot, and replies to
+configuration reads leave on a 32-bit AXI4-Stream. A 137-bit waveform
+bus of the capture block passes through the die on its own clock.
+
+The block is one flat level, ``bahia_cfar``, in IHP SG13G2, with about
+33,000 standard cells and nine SRAM macros. The A stepping tapes out
+first. The B stepping is a metal-only change of A that uses spare cells
+which A already contains (section 10).
+
+What is seen at the ports, the word formats, the command set and the
+exact detection arithmetic are given in the Bahia-CFAR interface
+specification. This document gives the architecture, the budgets and
+the physical plan.
+
+2. Function
+===========
+
+2.1 Lanes
+---------
+
+Each channel has its own lane. A lane holds two residual banks
+(two-port 512 x 16 SRAMs used in turn), a detector engine on the input
+stream, a masker with its own re-run engine, a 16-word detector FIFO, an
+8-word masker FIFO and one shot context for each bank. The shot context
+holds the per-channel registers sampled at the shot's first beat, the
+shot number and length, the two kept targets, the strong count and the
+detection count, and the error flags, so two shots in one lane never
+share state.
+
+2.2 Detector
+------------
+
+The detector judges one CUT per cycle. Its window holds ``REF_CELLS``
+lagging and ``REF_CELLS`` leading reference cells around two guard
+cells on each side. Each step inserts the bin that enters the leading
+side and the bin that moves from the guard into the lagging side, and
+drops the leading cell that becomes a guard cell and the oldest lagging
+cell. Every entry keeps its value and its rank. It compares itself with
+both new values and takes its new rank from the two insert and the two
+drop decisions in the same cycle. This one-cycle recurrence is the
+critical path of the design. Rank selection, the 16 x 8 threshold
+multiply and the compare are pipelined after it.
+
+Cells beyond either end of a shot enter the window as full scale, so
+they sort above every real cell. The rank is scaled down to the number
+of real reference cells at the shot's edges, so the first and last CUTs
+are judged on their real cells alone. After a shot's last bin the
+ingress sends ``REF_CELLS`` + 2 flush steps, which judge the last CUTs.
+
+2.3 Masker
+----------
+
+When the detector has judged the shot's last CUT and the shot's
+envelope copy is in, the masker works on that shot's bank while the
+next shot fills the other bank. For each kept target, larger first, it
+reads the residual at the target, skips the pass when the residual has
+fallen below the strong threshold, and otherwise reads, scales,
+subtracts and writes the 63 bins within 31 bins of the target, one per
+cycle. The re-run engine then judges again every CUT whose window
+touched a changed bin. The second pass starts after the first re-run
+has ended, so it sees the first pass's writes. The end-of-shot word
+follows the last re-run.
+
+The kept targets are chosen so that a sidelobe never takes a mask pass
+from a real target. A candidate within 31 bins of a kept target
+replaces it only when larger, and the strong count counts groups of
+candidates more than 31 bins apart.
+
+2.4 Ingress and egress
+----------------------
+
+The ingress parses the stream, sequences shots, holds the per-channel
+registers and the envelope table, copies each lane's envelope from the
+table at every shot end, keeps 16 credits for each lane's detector
+FIFO, and holds ``s_axis_tready`` low where the interface specification
+says. The egress merges the four lanes and the reply FIFO in round
+robin. Lanes whose word belongs to a shot that has ended go first.
+
+The units are listed below with their estimates. The measured figures
+are in section 9.
+
+.. table:: Units
+
+   ======================  ===================================================  ===========
+   Unit                    Function                                             Estimate
+   ======================  ===================================================  ===========
+   ``cfar_ingress``        Parser, registers, table access, copy, credits       2,500 cells
+   ``cfar_egress``         Reply FIFO, merge, output slice                      with ingress
+   ``cfar_lane`` (x4)      Banks, detector, masker, FIFOs, shot contexts        7,000 cells
+   ``cfar_engine`` (x8)    Sorted window, rank select, multiply, compare        2,800 cells
+   ``cfar_window``         2 x ``REF_CELLS`` entries, two inserts, two drops    in engine
+   ``cfar_masker`` (x4)    Envelope copy, scale-subtract-clamp, sequencing      1,200 cells
+   ``cap_passthrough``     Two clk_cap stages of 137 bits                       300 cells
+   wrappers                SRAMs, ``clock_gate``, ``reset_sync``                \-
+   ======================  ===================================================  ===========
+
+3. Shot timing
+==============
+
+3.1 Rate
+--------
+
+A shot of 512 bins takes 512 beats and ``REF_CELLS`` + 2 flush steps,
+so a source that sends shots back to back gets one shot per 522 cycles
+at ``REF_CELLS`` = 8 (520 at 6 and 526 at 12). The required rate is one
+shot per channel every 1,024 cycles. The margin holds while the egress
+carries fewer than about 500 words per shot, since it sends one word per
+cycle and the credits then never run out. A shot without detections
+runs at one beat per cycle because the credit loop (beat, lane entry,
+window, rank select, multiply, compare and credit return, with one
+more register each way for the east lanes) is shorter than the 16
+credits.
+
+3.2 Latency
+-----------
+
+The latency budget is derived below for the worst lane, with the egress
+always ready, counting cycles from the shot's last beat. ``W`` is
+``REF_CELLS`` + 33, the half width of a re-run.
+
+.. table:: Latency budget at REF_CELLS = 8
+
+   =====================================================  ======  =======
+   Step                                                   Cycles  Ends at
+   =====================================================  ======  =======
+   Detector tail, last 10 CUTs, pipeline, east stage      20      20
+   Envelope copy, 32 entries per lane, lanes in turn      131     131
+   Mask pass 1, residual read, 63 bins and pipeline       70      201
+   Re-run 1, 2W + 1 CUTs and 2(``REF_CELLS`` + 2) cells   111     312
+   Mask pass 2                                            70      382
+   Re-run 2                                               111     493
+   =====================================================  ======  =======
+
+The masker is therefore free about 493 cycles after the last beat (525
+at ``REF_CELLS`` = 12), before the next full shot's last beat at 522 or
+later. When every re-run CUT is a detection, at most 4 x (16 queued + 20
+tail + 2(2W + 1) re-run + 1 end of shot) = 812 words follow the last
+beat (892 at ``REF_CELLS`` = 12). The egress serves that shot's words
+ahead of replies and of newer shots, so the last one leaves by about
+cycle 830 (910 at ``REF_CELLS`` = 12), inside the limit of 1,000 cycles.
+
+3.3 Flow control
+----------------
+
+A detector FIFO never overflows because the ingress holds one credit
+for each of its words, whatever the loop latency. The masker FIFO
+stalls the re-run engine when full. The beat that ends a shot waits
+until every lane has sent the previous shot's end-of-shot word, so a
+lane never holds more than two shots and the shot number's bit 0 tells
+their words apart.
+
+4. Clocks and modes
+===================
+
+The block has two clocks and three modes. Both clock ports carry the
+tester clock in the test modes.
+
+.. table:: Clocks by mode
+
+   =========  ===========  =============  ==================  ==================
+   Mode       ``scan_en``  ``test_mode``  ``clk_core``        ``clk_cap``
+   =========  ===========  =============  ==================  ==================
+   func       0            0              8.333 ns (120 MHz)  10.0 ns (100 MHz)
+   shift      1            1              40 ns (25 MHz)      40 ns (25 MHz)
+   capture    0            1              40 ns (25 MHz)      40 ns (25 MHz)
+   =========  ===========  =============  ==================  ==================
+
+Uncertainty is 250 ps for setup and 50 ps for hold on clk_core, and
+300 ps and 50 ps on clk_cap. Setup is signed off at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners, with 5% on-chip
+variation. clk_cap is asynchronous to clk_core, and no functional path
+joins them, since the pass-through lies wholly in the clk_cap domain.
+
+Clock gates are the wrapper ``clock_gate`` around sg13g2_slgcp_1, with
+``scan_en`` as the test enable. They gate the envelope copies, the
+per-channel registers, the FIFO storage and each engine while it is
+idle.
+
+Every SRAM output is registered at the macro's pins with no logic in
+front of the register. The 512 x 16 read access is 6.42 ns at the slow
+corner (datasheet), about 6.75 ns with real slew, load and 5% OCV, which
+leaves about 0.9 ns of the period for wire, setup and uncertainty. The
+registers that drive the SRAM pins sit in the wrappers, next to the
+macros.
+
+5. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. In test mode the synchronizer is bypassed,
+so the tester drives the reset directly.
+
+A reset must be held low for at least four cycles of its own clock, with
+the clock running. One cycle lets the asynchronous clear act and the
+synchronous clear of the SRAM pin registers take effect, and the others
+cover a slow clock edge near the falling reset. The release then takes
+the two synchronizer stages.
+
+- ``rst_core_n`` alone clears the core domain, every FIFO and credit, the
+  registers and the shot counter, and drops the words that had not left.
+  The pass-through keeps running. The envelope table is undefined
+  afterwards and must be written again.
+- ``rst_cap_n`` alone clears the pass-through's valid bits. The core keeps
+  running, and no core port changes.
+- Both together act as each one alone, with no order between them.
+
+No SRAM input register has an asynchronous reset, so a reset edge close
+to a clock edge cannot move the address of a write in flight. The
+enables are cleared synchronously.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is set by 52% utilization (cells and macros over the core)
+and a 2:1 aspect ratio. The plan's first estimate was 0.736 mm2 of
+macros, about 0.97 mm2 of standard cells after the clock tree and
+repair, and about 0.03 mm2 of spare cells, so a core of about 3.32 mm2,
+or 2,575 x 1,288 um. The first synthesis replaces the estimate, and the
+outline is frozen with the RTL. Section 9 gives the measured figures.
+
+6.2 Macros
+----------
+
+The SRAMs stand in two rows along the north and south core edges, four
+in each row, with their pin edges facing the logic band in the middle.
+The north row is in orientation R0 and the south row in MX. Lanes 0 and
+1 use the north row and lanes 2 and 3 the south row. Each lane's two
+banks sit side by side, lanes 0 and 2 at the west end and lanes 1 and 3
+at the east end. The envelope table sits at the west edge beside the
+ingress pins. Halos are 40 um on an SRAM's pin edge and 20 um on its
+other edges.
+
+6.3 Pass-through corridor
+-------------------------
+
+The space between the west and east macro pairs in each row is the
+pass-through corridor. It is at least 300 um wide, centred on the die,
+and holds no macro. The 137 bits enter within a 300 um window centred
+on the north edge and leave at the same x on the south edge. Stage 1 of
+the pass-through sits at the north end of the corridor and stage 2 at
+the south end.
+
+6.4 Pins
+--------
+
+Each interface has one edge. The ingress, clocks, resets and test
+inputs are on the west edge, the egress and the scan outputs on the
+east edge, the pass-through inputs on the north edge and its outputs on
+the south edge. Data flows from west to east. ``cfar_ingress`` sits at
+the west edge, ``cfar_egress`` at the east edge, and each lane's logic
+in the band next to its own SRAM pair. A bus that crosses more than
+1.5 mm of the die gets one pipeline stage, so the east lanes' inputs
+and the west lanes' outputs are registered once more on the way.
+
+7. Power grid
+=============
+
+The grid uses Metal1 rails, TopMetal1 straps north to south and
+TopMetal2 straps east to west, with the block's VDD and VSS pins on the
+TopMetal2 straps. Metal5 straps over each SRAM join its Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!) to TopMetal1. Signals are routed on
+Metal1 to Metal5 only. Static IR drop is held within 3% on each rail.
+
+8. Spare cells and test
+=======================
+
+8.1 Spare cells
+---------------
+
+Spare groups stand on a 100 um grid over the standard-cell area, moved
+off the macros and halos, so every placed cell lies within 100 um
+(Manhattan distance) of a group. Each group holds a scan flop on a
+clk_core leaf and on a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21,
+MUX2 and an inverter, with inputs tied. The cells of one group take
+134.3 um2 and its tie cell 7.3 um2. The spare area must be at least 2%
+of the standard-cell area.
+
+8.2 Scan
+--------
+
+Scan is full, with eight chains. Chain 7 holds the clk_cap flops and
+chains 0 to 6 the clk_core flops, balanced by location after placement.
+The spare flops are on the chains. No chain ends on a synchronizer's
+first stage. Shift runs at 25 MHz.
+
+9. Measured figures
+===================
+
+The figures below are filled from the runs that measured them, and
+each names its run in the runs table.
+
+10. B stepping
+==============
+
+The B stepping makes two changes, and A is built to take both with
+spare cells alone. The masker clamps an underflow to one LSB instead of
+zero, which adds an OR of the underflow into bit 0 of the write data. A
+sticky bit per channel is set by an end-of-shot word whose strong count
+is 3 and is returned in bit 15 of that channel's end-of-shot words. It
+needs a spare flop, two gates and a MUX2 per lane, and the flop's reset
+pin joins the core reset. Because both changes add a gate to a lane
+path, A keeps at least 0.6 ns of setup slack on the masker write data
+and on the masker FIFO input. Bit 15 of the end-of-shot word already
+has its FIFO storage and egress path, because it sits on an amplitude
+bit of the detection word.
+
+Only spare and existing cells are rewired in B. None is added, moved or
+resized, the clock tree is untouched, and nothing below Metal1 changes.
+Each change is proved equivalent to the patched RTL.
