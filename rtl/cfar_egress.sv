@@ -1,0 +1,188 @@
+// ==============================================================
+// cfar_egress.sv  Reply FIFO, word merge and output stream
+// ==============================================================
+
+module cfar_egress #(
+  parameter int REPLY_DEPTH = 8  // power of two
+) (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            scan_en,
+
+  // Lane words
+  input  logic [3:0]       word_valid,
+  input  logic [3:0][28:0] word_data,
+  input  logic [3:0]       word_old,
+  output logic [3:0]       word_ready,
+
+  // Replies from the ingress
+  input  logic             reply_valid,
+  input  logic [1:0]       reply_tag,
+  input  logic [7:0]       reply_address,
+  input  logic [15:0]      reply_data,
+  output logic             reply_pop,
+
+  // Output stream
+  output logic [31:0]      m_axis_tdata,
+  output logic             m_axis_tvalid,
+  input  logic             m_axis_tready,
+  output logic             m_axis_tlast
+);
+
+  localparam int POINTER_BITS = $clog2(REPLY_DEPTH);
+
+  // ============================================================
+  // Reply FIFO
+  // ============================================================
+
+  logic [25:0]             reply_storage [REPLY_DEPTH];
+  logic [POINTER_BITS-1:0] reply_write_pointer;
+  logic [POINTER_BITS-1:0] reply_read_pointer;
+  logic [POINTER_BITS:0]   reply_count;
+  logic                    reply_empty;
+  logic                    reply_full;
+  logic [25:0]             reply_head;
+  logic                    storage_clk;
+
+  assign reply_empty = reply_count == '0;
+  assign reply_full  = reply_count == (POINTER_BITS+1)'(REPLY_DEPTH);
+  assign reply_head  = reply_storage[reply_read_pointer];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reply_write_pointer <= '0;
+      reply_read_pointer  <= '0;
+      reply_count         <= '0;
+    end else begin
+      if (reply_valid) begin
+        reply_write_pointer <= reply_write_pointer + 1'b1;
+      end
+      if (reply_pop) begin
+        reply_read_pointer <= reply_read_pointer + 1'b1;
+      end
+      reply_count <= reply_count + (POINTER_BITS+1)'(reply_valid) - (POINTER_BITS+1)'(reply_pop);
+    end
+  end
+
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (reply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    if (reply_valid) begin
+      reply_storage[reply_write_pointer] <= {reply_tag, reply_address, reply_data};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) !(reply_valid && reply_full));
+  assert property (@(posedge clk) disable iff (!reset_n) !(reply_pop && reply_empty));
+
+  // ============================================================
+  // Merge
+  // ============================================================
+
+  // Words of shots whose last beat is in go first, in round robin over
+  // the lanes. The remaining lane words and the replies share a second
+  // round robin that runs only when no such word waits.
+  logic [3:0]  old_request;
+  logic [4:0]  new_request;
+  logic [3:0]  old_grant;
+  logic [4:0]  new_grant;
+  logic [1:0]  old_last;
+  logic [2:0]  new_last;
+  logic        any_old;
+  logic        any_request;
+  logic        output_ready;
+  logic        issue;
+  logic [32:0] merged_word;
+
+  assign old_request = word_valid & word_old;
+  assign any_old     = |old_request;
+  assign new_request = {!reply_empty, word_valid};
+
+  always_comb begin
+    logic [1:0] index;
+    old_grant = '0;
+    for (int step = 1; step <= 4; step++) begin
+      index = old_last + 2'(step);
+      if (old_request[index] && old_grant == '0) begin
+        old_grant[index] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [3:0] sum;
+    logic [2:0] index;
+    new_grant = '0;
+    for (int step = 1; step <= 5; step++) begin
+      sum   = {1'b0, new_last} + 4'(step);
+      index = sum >= 4'd5 ? 3'(sum - 4'd5) : sum[2:0];
+      if (new_request[index] && new_grant == '0) begin
+        new_grant[index] = 1'b1;
+      end
+    end
+    if (any_old) begin
+      new_grant = '0;
+    end
+  end
+
+  assign any_request = any_old || new_request != '0;
+  assign issue       = any_request && output_ready;
+  assign word_ready  = (old_grant | new_grant[3:0]) & {4{output_ready}};
+  assign reply_pop   = new_grant[4] && output_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      old_last <= 2'd3;
+      new_last <= 3'd4;
+    end else if (issue) begin
+      if (any_old) begin
+        for (int n = 0; n < 4; n++) begin
+          if (old_grant[n]) begin
+            old_last <= 2'(n);
+          end
+        end
+      end else begin
+        for (int n = 0; n < 5; n++) begin
+          if (new_grant[n]) begin
+            new_last <= 3'(n);
+          end
+        end
+      end
+    end
+  end
+
+  // Word format {tlast, type, channel or tag, payload}
+  always_comb begin
+    merged_word = {1'b1, 2'b10, reply_head[25:24], 4'b0000, reply_head[23:0]};
+    for (int n = 0; n < 4; n++) begin
+      if (old_grant[n] || new_grant[n]) begin
+        merged_word = {word_data[n][28], 1'b0, word_data[n][28], 2'(n), word_data[n][27:0]};
+      end
+    end
+  end
+
+  // ============================================================
+  // Output register
+  // ============================================================
+
+  cfar_slice #(
+    .WIDTH (33)
+  ) u_output (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (any_request),
+    .in_data   (merged_word),
+    .in_ready  (output_ready),
+    .out_valid (m_axis_tvalid),
+    .out_data  ({m_axis_tlast, m_axis_tdata}),
+    .out_ready (m_axis_tready)
+  );
+
+  assert property (@(posedge clk) disable iff (!reset_n) (({old_grant, new_grant} & ({old_grant, new_grant} - 1'b1)) == '0));
+
+endmodule

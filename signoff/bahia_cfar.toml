@@ -1,0 +1,45 @@
+# ==============================================================
+# bahia_cfar.toml  Sign-off configuration of the flat block
+# ==============================================================
+
+include = "signoff/bahia_cfar.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# Kit macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cap_n"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-stage synchronizer"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
