@@ -5,10 +5,12 @@
     "rtl/reset_sync.sv",
     "rtl/sram_2p_512x16.sv",
     "rtl/sram_1p_256x16.sv",
+    "rtl/cfar_fifo.sv",
     "rtl/cfar_window.sv",
     "rtl/cfar_engine.sv",
     "rtl/cfar_masker.sv",
     "rtl/cfar_lane.sv",
+    "rtl/cfar_slice.sv",
     "rtl/cfar_ingress.sv",
     "rtl/cfar_egress.sv",
     "rtl/cap_passthrough.sv",
