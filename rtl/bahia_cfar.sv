@@ -3,7 +3,7 @@
 // ==============================================================
 
 module bahia_cfar #(
-  parameter int REF_CELLS = 8  // legal range 6 to 12
+  parameter int REF_CELLS = 6  // legal range 6 to 12
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
