@@ -1,0 +1,80 @@
+# ==============================================================
+# flow.mk  Synthesis and placement stages of bahia_cfar
+# ==============================================================
+
+FLOW_BUILD  ?= build/flow
+FLOW_CONFIG := flow/config.mk
+FLOW_CORES  := 6
+PLACED_ODB  := $(FLOW_BUILD)/3_3_dpl.odb
+
+ORFS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/bahia_cfar/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+         NUM_CORES=$(FLOW_CORES) YOSYS_EXE=$(shell command -v yosys) \
+         OPENROAD_EXE=$(shell command -v openroad) $(if $(FLOW_RTL),VERILOG_FILES="$(FLOW_RTL)")
+
+# RTL as synthesis reads it, unless FLOW_RTL names other sources
+FLOW_RTL_FILES = $(or $(FLOW_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
+FLOW_SDC       = constraints/flow.sdc constraints/bahia_cfar.sdc
+STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+
+.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL_FILES) flow/synth.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+	rm -f $(ORFS_RESULTS)/1_*
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	python3 flow/cell_count.py $(FLOW_BUILD)/reports/ihp-sg13g2/bahia_cfar/base/synth_stat.txt \
+	  | tee $(FLOW_BUILD)/reports/1_synth.rpt
+
+# --------------------------------------------------------------
+# Stages in OpenROAD
+# --------------------------------------------------------------
+
+define stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb flow/$(3).tcl $(STAGE_COMMON) $(4)
+	$$(ORFS) run RUN_SCRIPT=flow/$(3).tcl RUN_LOG_NAME_STEM=$(1)
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan,))
+$(eval $(call stage,2_2_scan,2_1_floorplan,scan,))
+$(eval $(call stage,2_3_pdn,2_2_scan,pdn,))
+$(eval $(call stage,2_4_spares,2_3_pdn,spares,))
+$(eval $(call stage,3_1_gpl,2_4_spares,gpl,flow/stitch.tcl))
+$(eval $(call stage,3_2_repair,3_1_gpl,repair,))
+$(eval $(call stage,3_3_dpl,3_2_repair,dpl,))
+
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+scan:      $(FLOW_BUILD)/2_2_scan.odb
+pdn:       $(FLOW_BUILD)/2_3_pdn.odb
+spares:    $(FLOW_BUILD)/2_4_spares.odb
+gpl:       $(FLOW_BUILD)/3_1_gpl.odb
+repair:    $(FLOW_BUILD)/3_2_repair.odb
+dpl:       $(PLACED_ODB)
+place:     dpl
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+check-floorplan: $(PLACED_ODB)
+	FLOOR_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must fail on a database with one bank moved off its row and
+# one cap_out pin moved, and on exactly those checks.
+FLOOR_BAD_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/bahia_cfar/base/check_floorplan_bad.log
+
+check-floorplan-bad: $(PLACED_ODB)
+	-FLOOR_ODB=$(PLACED_ODB) FLOOR_EDIT=tests/cases/floorplan/move_macro.tcl \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
+	grep -q "^FAIL macro_rows" $(FLOOR_BAD_LOG)
+	grep -q "^FAIL passthrough_x" $(FLOOR_BAD_LOG)
+	grep -q "^FLOORPLAN CHECK FAILED" $(FLOOR_BAD_LOG)
+	@echo "check-floorplan-bad: the bad floorplan failed as expected"
