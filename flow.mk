@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # RTL as synthesis reads it, unless FLOW_RTL names other sources
 FLOW_RTL_FILES = $(or $(FLOW_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
-FLOW_SDC       = constraints/flow.sdc constraints/bahia_cfar.sdc
+FLOW_SDC       = constraints/func.sdc constraints/bahia_cfar.sdc
 STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
 .PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad

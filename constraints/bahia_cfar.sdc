@@ -2,8 +2,8 @@
 # bahia_cfar.sdc  Clocks, port budgets and exceptions
 # ==============================================================
 
-# Each mode file sets sdc_mode (func, shift, capture or flow) and then
-# reads this file. The flow mode is func with scan_en and test_mode free.
+# Each mode file sets sdc_mode (func, shift or capture) and then reads
+# this file. The flow places and repairs in func mode.
 
 # --------------------------------------------------------------
 # Clocks
@@ -54,14 +54,6 @@ switch $sdc_mode {
   }
 }
 
-# scan_en and test_mode are free in the flow and reach both domains.
-# They are timed against each clock in turn, so the two clocks are kept
-# apart here to stop one budget being timed into the other domain. No
-# functional path joins clk_core and clk_cap.
-if {$sdc_mode eq "flow"} {
-  set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_cap]
-}
-
 # --------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------
@@ -95,7 +87,7 @@ set cap_reference  [at_mean_arrival clk_cap]
 set core_test_budget [expr {0.25 * $core_period}]
 set cap_test_budget  [expr {0.25 * $cap_period}]
 
-if {$sdc_mode in {func flow}} {
+if {$sdc_mode eq "func"} {
 
   # ------------------------------------------------------------
   # Ingress, clk_core
@@ -128,11 +120,12 @@ if {$sdc_mode in {func flow}} {
   # Resets
   # ------------------------------------------------------------
 
-  # rst_core_n and rst_cap_n are asynchronous inputs. The bound keeps the
-  # assertion arriving at every reset pin within about half a cycle of
-  # its clock.
-  set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_core_n]
-  set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_cap_n]
+  # rst_core_n and rst_cap_n are asynchronous inputs. The bound makes the
+  # assertion reach every register within one period of its clock, so a
+  # reset of the minimum length (four cycles) holds each register for at
+  # least three.
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+  set_max_delay -ignore_clock_latency $cap_period  -from [get_ports rst_cap_n]
   # Hold has no meaning for an asynchronous input.
   set_false_path -hold -from [get_ports {rst_core_n rst_cap_n}]
 

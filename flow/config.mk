@@ -16,7 +16,7 @@ export PLATFORM        = ihp-sg13g2
 # RTL list from design.json, else every source in rtl/
 DESIGN_JSON_FILES := $(shell cd $(PROJECT_ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 export VERILOG_FILES ?= $(if $(DESIGN_JSON_FILES),$(addprefix $(PROJECT_ROOT)/,$(DESIGN_JSON_FILES)),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/func.sdc
 
 # --------------------------------------------------------------
 # SRAM views
