@@ -80,12 +80,13 @@ synchronizer, so the tester controls it.
 =========
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. A reset must be held low for at least
+synchronizer of its own clock. The core reset passes one more register
+stage for each region (the hub and each lane). A reset must be held low for at least
 four cycles of its own clock, with that clock running. The other domain
 keeps running.
 
 While ``rst_core_n`` is low, and until its synchronizer releases the
-domain two ``clk_core`` cycles after it rises, ``s_axis_tready`` and
+domain three ``clk_core`` cycles after it rises, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low. ``s_axis_tready`` rises within four cycles of
 the rising edge of ``rst_core_n`` unless section 4.5 holds it low. All state of the
 core domain returns to its reset value: the per-channel registers, the
@@ -201,7 +202,7 @@ whose last beat follows it in the stream.
 
 ``s_axis_tready`` is low in these cases:
 
-- during reset and for two cycles after it (section 3)
+- during reset and for three cycles after it (section 3)
 - for a shot-data beat, while any lane has no detector-FIFO credit
   (section 7.3)
 - for ``R`` + 2 flush steps after each shot's last beat, each of which

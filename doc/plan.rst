@@ -213,7 +213,10 @@ A reset must be held low for at least four cycles of its own clock, with
 the clock running. One cycle lets the asynchronous clear act and the
 synchronous clear of the SRAM pin registers take effect, and the others
 cover a slow clock edge near the falling reset. The release then takes
-the two synchronizer stages.
+the two synchronizer stages. The core reset reaches about 15,000
+registers, so it passes one more stage for the hub and one for each
+lane. Each release path then stays inside its region, and every region
+leaves reset on the same edge, three cycles after ``rst_core_n`` rises.
 
 - ``rst_core_n`` alone clears the core domain, every FIFO and credit, the
   registers and the shot counter, and drops the words that had not left.

@@ -41,15 +41,40 @@ module bahia_cfar #(
   // Resets
   // ============================================================
 
-  logic core_reset_n;
-  logic cap_reset_n;
+  logic       core_sync_n;
+  logic       core_reset_n;
+  logic [3:0] lane_reset_n;
+  logic       cap_reset_n;
 
   reset_sync u_core_reset (
     .clk         (clk_core),
     .reset_in_n  (rst_core_n),
     .test_mode   (test_mode),
+    .reset_out_n (core_sync_n)
+  );
+
+  // The core reset fans out to about 15,000 registers across the die.
+  // One more stage for the hub and for each lane keeps every release
+  // path inside its region, and all regions leave reset on one edge.
+  reset_sync #(
+    .STAGES (1)
+  ) u_hub_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_sync_n),
+    .test_mode   (test_mode),
     .reset_out_n (core_reset_n)
   );
+
+  for (genvar n = 0; n < 4; n++) begin : lane_reset
+    reset_sync #(
+      .STAGES (1)
+    ) u_reset (
+      .clk         (clk_core),
+      .reset_in_n  (core_sync_n),
+      .test_mode   (test_mode),
+      .reset_out_n (lane_reset_n[n])
+    );
+  end
 
   reset_sync u_cap_reset (
     .clk         (clk_cap),
@@ -91,6 +116,16 @@ module bahia_cfar #(
   logic [7:0]       reply_address;
   logic [15:0]      reply_data;
   logic             reply_pop;
+  logic             reply_pop_stage;
+
+  // The reply credit returns across the die one cycle late
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      reply_pop_stage <= 1'b0;
+    end else begin
+      reply_pop_stage <= reply_pop;
+    end
+  end
 
   cfar_ingress #(
     .REF_CELLS   (REF_CELLS),
@@ -130,7 +165,7 @@ module bahia_cfar #(
     .reply_tag         (reply_tag),
     .reply_address     (reply_address),
     .reply_data        (reply_data),
-    .reply_pop         (reply_pop)
+    .reply_pop         (reply_pop_stage)
   );
 
   sram_1p_256x16 envelope_table (
@@ -148,7 +183,8 @@ module bahia_cfar #(
   // ============================================================
 
   // Lanes 0 and 2 sit next to the ingress and lanes 1 and 3 next to the
-  // egress. Every bus that crosses the die gets one register stage.
+  // egress. The step and envelope buses to the far lanes get one
+  // register stage.
   logic [3:0]       lane_step_valid;
   logic [3:0]       lane_step_flush;
   logic [3:0][15:0] lane_step_data;
@@ -197,20 +233,6 @@ module bahia_cfar #(
       assign credit_return[n]          = lane_credit_return[n];
       assign shot_done[n]              = lane_shot_done[n];
 
-      // Word bus to the egress
-      cfar_slice #(
-        .WIDTH (30)
-      ) u_word_slice (
-        .clk       (clk_core),
-        .reset_n   (core_reset_n),
-        .in_valid  (lane_word_valid[n]),
-        .in_data   ({lane_word_old[n], lane_word_data[n]}),
-        .in_ready  (lane_word_ready[n]),
-        .out_valid (egress_word_valid[n]),
-        .out_data  ({egress_word_old[n], egress_word_data[n]}),
-        .out_ready (egress_word_ready[n])
-      );
-
     end else begin : east
 
       logic        step_clk;
@@ -233,8 +255,8 @@ module bahia_cfar #(
       logic [1:0]  credit_return_stage;
       logic        shot_done_stage;
 
-      always_ff @(posedge clk_core or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+      always_ff @(posedge clk_core or negedge lane_reset_n[n]) begin
+        if (!lane_reset_n[n]) begin
           step_valid_stage     <= 1'b0;
           step_flush_stage     <= 1'b0;
           step_first_stage     <= 1'b0;
@@ -301,13 +323,23 @@ module bahia_cfar #(
       assign credit_return[n]          = credit_return_stage;
       assign shot_done[n]              = shot_done_stage;
 
-      // Word bus, next to the egress
-      assign egress_word_valid[n] = lane_word_valid[n];
-      assign egress_word_data[n]  = lane_word_data[n];
-      assign egress_word_old[n]   = lane_word_old[n];
-      assign lane_word_ready[n]   = egress_word_ready[n];
-
     end
+  end
+
+  // Word bus to the egress, one register slice per lane
+  for (genvar n = 0; n < 4; n++) begin : word
+    cfar_slice #(
+      .WIDTH (30)
+    ) u_slice (
+      .clk       (clk_core),
+      .reset_n   (lane_reset_n[n]),
+      .in_valid  (lane_word_valid[n]),
+      .in_data   ({lane_word_old[n], lane_word_data[n]}),
+      .in_ready  (lane_word_ready[n]),
+      .out_valid (egress_word_valid[n]),
+      .out_data  ({egress_word_old[n], egress_word_data[n]}),
+      .out_ready (egress_word_ready[n])
+    );
   end
 
   // ============================================================
@@ -319,7 +351,7 @@ module bahia_cfar #(
       .REF_CELLS (REF_CELLS)
     ) u_lane (
       .clk               (clk_core),
-      .reset_n           (core_reset_n),
+      .reset_n           (lane_reset_n[n]),
       .scan_en           (scan_en),
       .step_valid        (lane_step_valid[n]),
       .step_flush        (lane_step_flush[n]),

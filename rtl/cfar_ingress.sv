@@ -67,6 +67,35 @@ module cfar_ingress #(
   localparam logic [3:0]  OP_TABLE_READ     = 4'd4;
 
   // ============================================================
+  // Input register
+  // ============================================================
+
+  // Ready at the port comes from registers, so no port-to-port path
+  // passes through the command decode or the credits.
+  logic        running;
+  logic        input_ready;
+  logic        beat_valid;
+  logic        beat_ready;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic        beat_user;
+
+  cfar_slice #(
+    .WIDTH (66)
+  ) u_input (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (s_axis_tvalid && running),
+    .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
+    .in_ready  (input_ready),
+    .out_valid (beat_valid),
+    .out_data  ({beat_user, beat_last, beat_data}),
+    .out_ready (beat_ready)
+  );
+
+  assign s_axis_tready = input_ready && running;
+
+  // ============================================================
   // Beat decode
   // ============================================================
 
@@ -76,17 +105,16 @@ module cfar_ingress #(
   logic [15:0] command_data;
   logic        command_read;
 
-  assign opcode          = s_axis_tdata[63:60];
-  assign command_tag     = s_axis_tdata[59:58];
-  assign command_address = s_axis_tdata[39:32];
-  assign command_data    = s_axis_tdata[15:0];
+  assign opcode          = beat_data[63:60];
+  assign command_tag     = beat_data[59:58];
+  assign command_address = beat_data[39:32];
+  assign command_data    = beat_data[15:0];
   assign command_read    = opcode == OP_REGISTER_READ || opcode == OP_TABLE_READ;
 
   // ============================================================
   // Ready and accept
   // ============================================================
 
-  logic                  running;
   logic [8:0]            bin_count;
   logic                  shot_open;
   logic                  discarding;
@@ -120,23 +148,23 @@ module cfar_ingress #(
   end
 
   assign flushing  = flush_count != '0;
-  assign ends_shot = !discarding && (s_axis_tlast || bin_count == 9'd511);
+  assign ends_shot = !discarding && (beat_last || bin_count == 9'd511);
 
   always_comb begin
     if (!running || flushing) begin
-      s_axis_tready = 1'b0;
-    end else if (s_axis_tuser) begin
-      s_axis_tready = !copy_busy && (!command_read || reply_credits != '0);
+      beat_ready = 1'b0;
+    end else if (beat_user) begin
+      beat_ready = !copy_busy && (!command_read || reply_credits != '0);
     end else if (discarding) begin
-      s_axis_tready = 1'b1;
+      beat_ready = 1'b1;
     end else begin
-      s_axis_tready = credits_available && !(ends_shot && shot_outstanding != '0);
+      beat_ready = credits_available && !(ends_shot && shot_outstanding != '0);
     end
   end
 
-  assign accept         = s_axis_tvalid && s_axis_tready;
-  assign command_accept = accept && s_axis_tuser;
-  assign data_accept    = accept && !s_axis_tuser;
+  assign accept         = beat_valid && beat_ready;
+  assign command_accept = accept && beat_user;
+  assign data_accept    = accept && !beat_user;
   assign data_step      = data_accept && !discarding;
   assign flush_step     = flushing && credits_available;
   assign take_credit    = data_step || flush_step;
@@ -170,7 +198,7 @@ module cfar_ingress #(
 
       // Beat 511 without tlast starts a discard up to the next tlast
       if (data_accept) begin
-        discarding <= discarding ? !s_axis_tlast : ends_shot && !s_axis_tlast;
+        discarding <= discarding ? !beat_last : ends_shot && !beat_last;
       end
 
       if (shot_end) begin
@@ -330,7 +358,7 @@ module cfar_ingress #(
   // A flush step carries the full-scale value of a cell beyond the shot
   always_ff @(posedge step_clk) begin
     for (int n = 0; n < 4; n++) begin
-      step_data[n] <= flush_step ? 16'hffff : s_axis_tdata[16*n +: 16];
+      step_data[n] <= flush_step ? 16'hffff : beat_data[16*n +: 16];
     end
     if (data_step) begin
       step_bin <= bin_count;
@@ -357,7 +385,7 @@ module cfar_ingress #(
   // Shot flags, valid with the last step
   always_ff @(posedge clk) begin
     if (shot_end) begin
-      shot_length_error <= !(bin_count == 9'd511 && s_axis_tlast);
+      shot_length_error <= !(bin_count == 9'd511 && beat_last);
       for (int n = 0; n < 4; n++) begin
         if (shot_first) begin
           shot_config_error[n] <= rank_error[n];
