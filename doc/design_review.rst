@@ -37,9 +37,9 @@ Bench runs are named by their ``+test`` argument.
    R6    Serious   A dense next shot's pass-0 words went first,    The older shot's words go first; the bound    ``stalls``, ``workload``
                    and the older shot's last word left about       is derived for any number of detections
                    1,370 cycles after its last beat
-   R7    Serious   A target between two bins took both mask        Strong candidates are local maxima; a pass    ``masking``
-                   passes, and a second target went unmasked       is skipped once its residual is below the
-                                                                   strong threshold
+   R7    Serious   A target between two bins took both mask        Strong candidates are local maxima; a pass    ``masking`` (local maxima);
+                   passes, and a second target went unmasked       is skipped once its residual is below the     the skip cannot fire, see
+                                                                   strong threshold                              below
    M1    Minor     Back-to-back shots need ``REF_CELLS`` + 2       Flush steps after every last beat             ``backtoback``, figure
                    flush steps                                                                                   shot_cycles
    M2    Minor     The first outline gave 53.8% utilization        Outline from the first synthesis at 52%       floorplan check on the placed
@@ -51,6 +51,14 @@ Bench runs are named by their ``+test`` argument.
    M5    Minor     The detector tail left out the east lanes'      Tail of 20 cycles in the latency table        figure latency_cycles
                    extra stage
    ====  ========  ==============================================  ============================================  ==============================
+
+The skip of R7 has become unreachable through the kept-target rule of
+S3. Both kept targets hold at least the strong threshold and stand more
+than 31 bins apart, so the first pass never writes the second target's
+bin, and no pass reads a residual below the threshold. A count over all
+eleven bench runs found no skip in 579 target reads. The skip stays in
+the masker as a guard, and its mutant is listed as a survivor in
+tb/pending.
 
 2. Second review
 ================
