@@ -146,11 +146,11 @@ always ready, counting cycles from the shot's last beat. ``W`` is
    Envelope copy, 32 entries per lane, lanes in turn      131     131
    Mask pass 1, residual read, 63 bins and pipeline       70      201
    Re-run 1, 2W + 1 CUTs and 2(``REF_CELLS`` + 2) cells   111     312
-   Mask pass 2                                            70      382
-   Re-run 2                                               111     493
+   Mask pass 2                                            69      381
+   Re-run 2                                               111     492
    =====================================================  ======  =======
 
-The masker is therefore free about 493 cycles after the last beat (525
+The masker is therefore free about 492 cycles after the last beat (524
 at ``REF_CELLS`` = 12), before the next full shot's last beat at 522 or
 later. When every re-run CUT is a detection, at most 4 x (16 queued + 20
 tail + 2(2W + 1) re-run + 1 end of shot) = 812 words follow the last

@@ -129,7 +129,7 @@ module cfar_lane #(
   logic [1:0][7:0]       context_scale;
   logic [1:0][4:0]       context_rank;
   logic [1:0][15:0]      context_strong;
-  logic [1:0][9:0]       context_length;
+  logic [1:0][8:0]       context_last_bin;
   logic [1:0]            context_length_error;
   logic [1:0]            context_config_error;
   logic [1:0]            context_closed;
@@ -140,6 +140,7 @@ module cfar_lane #(
   logic [1:0][1:0]       target_valid;
   logic [1:0][1:0][8:0]  target_bin;
   logic [1:0][1:0][15:0] target_amplitude;
+  logic [1:0]            target_order;
 
   logic                  masker_start;
   logic                  masker_bank;
@@ -217,6 +218,15 @@ module cfar_lane #(
     end
   end
 
+  // Pass 1 takes the larger target, the lower bin on a tie
+  // The order lags the targets by a cycle. The masker reads it in
+  // PREPARE, at least two cycles after the shot's last candidate.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      target_order[b] <= !target_valid[b][0] || target_amplitude[b][1] > target_amplitude[b][0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (step_valid && step_first && step_bank == 1'(b)) begin
@@ -240,7 +250,7 @@ module cfar_lane #(
         end
       end
       if (step_valid && step_last && step_bank == 1'(b)) begin
-        context_length[b]       <= {1'b0, step_bin} + 10'd1;
+        context_last_bin[b]     <= step_bin;
         context_length_error[b] <= shot_length_error;
         context_config_error[b] <= shot_config_error;
       end
@@ -251,7 +261,6 @@ module cfar_lane #(
   // Masker and re-run engine
   // ============================================================
 
-  logic        pass_order;
   logic [1:0]  target_count;
   logic [15:0] bank_read_data [2];
   logic        masker_read_enable;
@@ -279,9 +288,6 @@ module cfar_lane #(
   logic [28:0] masker_word;
   logic        masker_fifo_full;
 
-  // Pass 1 takes the larger target, the lower bin on a tie
-  assign pass_order   = !target_valid[masker_bank][0]
-                     || target_amplitude[masker_bank][1] > target_amplitude[masker_bank][0];
   assign target_count = 2'(target_valid[masker_bank][0]) + 2'(target_valid[masker_bank][1]);
 
   cfar_masker #(
@@ -297,7 +303,7 @@ module cfar_lane #(
     .shot_pending_bank  (context_pending[1]),
     .shot_start         (masker_start),
     .shot_bank          (masker_bank),
-    .shot_length        (context_length[masker_bank]),
+    .shot_last_bin      (context_last_bin[masker_bank]),
     .shot_strong        (context_strong[masker_bank]),
     .shot_number        (context_number[masker_bank]),
     .shot_strong_count  (context_strong_count[masker_bank]),
@@ -305,12 +311,12 @@ module cfar_lane #(
     .shot_config_error  (context_config_error[masker_bank]),
     .shot_detections    (context_detections[masker_bank]),
     .target_count       (target_count),
-    .first_target       (target_bin[masker_bank][pass_order]),
-    .second_target      (target_bin[masker_bank][!pass_order]),
+    .first_target       (target_bin[masker_bank][target_order[masker_bank]]),
+    .second_target      (target_bin[masker_bank][!target_order[masker_bank]]),
     .detection_counted  (masker_counted),
     .bank_read_enable   (masker_read_enable),
     .bank_read_address  (masker_read_address),
-    .bank_read_data     (bank_read_data[masker_bank]),
+    .bank_read_data     (bank_read_data),
     .bank_write_enable  (masker_write_enable),
     .bank_write_address (masker_write_address),
     .bank_write_data    (masker_write_data),

@@ -21,7 +21,7 @@ module cfar_masker #(
   output logic        shot_bank,
 
   // Context of the shot in shot_bank
-  input  logic [9:0]  shot_length,
+  input  logic [8:0]  shot_last_bin,
   input  logic [15:0] shot_strong,
   input  logic [7:0]  shot_number,
   input  logic [1:0]  shot_strong_count,
@@ -36,7 +36,7 @@ module cfar_masker #(
   // Bank in shot_bank
   output logic        bank_read_enable,
   output logic [8:0]  bank_read_address,
-  input  logic [15:0] bank_read_data,
+  input  logic [15:0] bank_read_data [2],
   output logic        bank_write_enable,
   output logic [8:0]  bank_write_address,
   output logic [15:0] bank_write_data,
@@ -71,6 +71,7 @@ module cfar_masker #(
 
   typedef enum logic [2:0] {
     IDLE,
+    PREPARE,
     SETUP,
     READ,
     SETTLE,
@@ -80,7 +81,6 @@ module cfar_masker #(
 
   state_t      state;
   logic        pass_second;
-  logic        target_issued;
   logic        writes_seen;
   logic [9:0]  read_bin;
   logic [8:0]  target_bin;
@@ -88,7 +88,9 @@ module cfar_masker #(
   logic [9:0]  rerun_first_cell;
   logic [9:0]  judge_start_cell;
   logic [9:0]  rerun_last_cell;
+  logic [9:0]  shot_end_cell;
   logic [2:0]  feed_count;
+  logic        datapath_clk;
 
   // ============================================================
   // Envelope copy
@@ -128,34 +130,52 @@ module cfar_masker #(
   end
 
   // ============================================================
+  // Shot context
+  // ============================================================
+
+  logic        read_bank;
+  logic [1:0]  pass_count;
+  logic [8:0]  first_bin;
+  logic [8:0]  second_bin;
+  logic [8:0]  last_bin;
+  logic [15:0] strong_threshold;
+  logic [15:0] read_data;
+
+  // Loaded in PREPARE, so that the pass arithmetic and the skip compare
+  // start from local registers and not from the lane's context muxes.
+  always_ff @(posedge datapath_clk) begin
+    if (state == PREPARE) begin
+      read_bank        <= shot_bank;
+      pass_count       <= target_count;
+      first_bin        <= first_target;
+      second_bin       <= second_target;
+      last_bin         <= shot_last_bin;
+      strong_threshold <= shot_strong;
+    end
+  end
+
+  assign read_data = bank_read_data[read_bank];
+
+  // ============================================================
   // Pass ranges
   // ============================================================
 
   logic [9:0]  setup_target;
-  logic [9:0]  setup_last_bin;
   logic [9:0]  setup_residual_first;
-  logic [9:0]  setup_residual_last;
-  logic [9:0]  setup_judge_first;
-  logic [9:0]  setup_judge_last;
+  logic [9:0]  setup_judge_start;
   logic [9:0]  setup_rerun_first;
 
   // Residual writes cover t-31..t+31 and the re-run judges
   // t-R-33..t+R+33, both clipped to the shot. The re-run reads start
-  // R+2 cells before its first judged cell.
+  // R+2 cells before its first judged cell. The upper ends are left
+  // unclipped here, and READ and RERUN also stop at the shot's last cell.
   always_comb begin
-    setup_target         = {1'b0, pass_second ? second_target : first_target};
-    setup_last_bin       = shot_length - 10'd1;
+    setup_target         = {1'b0, pass_second ? second_bin : first_bin};
     setup_residual_first = (setup_target > 10'(MASK_REACH)) ? setup_target - 10'(MASK_REACH) : '0;
-    setup_residual_last  = setup_target + 10'(MASK_REACH);
-    if (setup_residual_last > setup_last_bin) begin
-      setup_residual_last = setup_last_bin;
-    end
-    setup_judge_first = (setup_target > 10'(RERUN_REACH)) ? setup_target - 10'(RERUN_REACH) : '0;
-    setup_judge_last  = setup_target + 10'(RERUN_REACH);
-    if (setup_judge_last > setup_last_bin) begin
-      setup_judge_last = setup_last_bin;
-    end
-    setup_rerun_first = (setup_judge_first > 10'(WINDOW_LAG)) ? setup_judge_first - 10'(WINDOW_LAG) : '0;
+    setup_judge_start    = (setup_target > 10'(RERUN_REACH))
+                         ? setup_target - 10'(RERUN_REACH - WINDOW_LAG) : 10'(WINDOW_LAG);
+    setup_rerun_first    = (setup_target > 10'(RERUN_REACH + WINDOW_LAG))
+                         ? setup_target - 10'(RERUN_REACH + WINDOW_LAG) : '0;
   end
 
   // ============================================================
@@ -169,6 +189,8 @@ module cfar_masker #(
   logic       issue_token;
   logic       token_real;
   logic       more_passes;
+  logic       residual_end;
+  logic       rerun_end;
   logic       drained;
   logic       out_free;
   logic       load_detection;
@@ -180,23 +202,24 @@ module cfar_masker #(
   logic [2:0] token_delay;
   logic       write_valid;
 
-  assign more_passes   = !pass_second && target_count == 2'd2;
-  assign skip          = target_return && bank_read_data < shot_strong;
-  assign read_target   = state == READ && !skip && !target_issued;
-  assign read_residual = state == READ && !skip && target_issued;
+  assign more_passes   = !pass_second && pass_count == 2'd2;
+  assign residual_end  = read_bin == residual_last || read_bin == {1'b0, last_bin};
+  assign rerun_end     = read_bin == rerun_last_cell || read_bin == shot_end_cell;
+  assign skip          = target_return && read_data < strong_threshold;
+  assign read_target   = state == SETUP && pass_count != 2'd0;
+  assign read_residual = state == READ && !skip;
   assign issue_token   = state == RERUN && feed_count < 3'(FEED_DEPTH);
-  assign token_real    = read_bin < shot_length;
+  assign token_real    = read_bin <= {1'b0, last_bin};
   assign drained       = token_delay == '0 && feed_empty && !rerun_busy;
   assign shot_start    = state == IDLE && shot_pending && envelope_ready;
   assign load_end      = state == FINISH && drained && out_free;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      state         <= IDLE;
-      pass_second   <= 1'b0;
-      target_issued <= 1'b0;
-      writes_seen   <= 1'b0;
-      shot_bank     <= 1'b0;
+      state       <= IDLE;
+      pass_second <= 1'b0;
+      writes_seen <= 1'b0;
+      shot_bank   <= 1'b0;
     end else begin
       if (write_valid) begin
         writes_seen <= 1'b1;
@@ -206,13 +229,15 @@ module cfar_masker #(
           if (shot_start) begin
             shot_bank   <= shot_pending_bank;
             pass_second <= 1'b0;
-            state       <= SETUP;
+            state       <= PREPARE;
           end
         end
+        PREPARE: begin
+          state <= SETUP;
+        end
         SETUP: begin
-          target_issued <= 1'b0;
-          writes_seen   <= 1'b0;
-          if (target_count == 2'd0) begin
+          writes_seen <= 1'b0;
+          if (pass_count == 2'd0) begin
             state <= FINISH;
           end else begin
             state <= READ;
@@ -222,9 +247,7 @@ module cfar_masker #(
           if (skip) begin
             pass_second <= 1'b1;
             state       <= more_passes ? SETUP : FINISH;
-          end else if (read_target) begin
-            target_issued <= 1'b1;
-          end else if (read_bin == residual_last) begin
+          end else if (residual_end) begin
             // Re-run reads start only after the first residual write
             // has been presented, so no re-run read meets a write of
             // its bin at the macro.
@@ -240,7 +263,7 @@ module cfar_masker #(
           end
         end
         RERUN: begin
-          if (issue_token && read_bin == rerun_last_cell) begin
+          if (issue_token && rerun_end) begin
             pass_second <= 1'b1;
             state       <= more_passes ? SETUP : FINISH;
           end
@@ -258,8 +281,6 @@ module cfar_masker #(
   end
 
   // Datapath clock, stopped while idle
-  logic datapath_clk;
-
   clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (state != IDLE),
@@ -272,12 +293,13 @@ module cfar_masker #(
     if (state == SETUP) begin
       target_bin       <= setup_target[8:0];
       read_bin         <= setup_residual_first;
-      residual_last    <= setup_residual_last;
+      residual_last    <= setup_target + 10'(MASK_REACH);
       rerun_first_cell <= setup_rerun_first;
-      judge_start_cell <= setup_judge_first + 10'(WINDOW_LAG);
-      rerun_last_cell  <= setup_judge_last + 10'(WINDOW_LAG);
+      judge_start_cell <= setup_judge_start;
+      rerun_last_cell  <= setup_target + 10'(RERUN_REACH + WINDOW_LAG);
+      shot_end_cell    <= {1'b0, last_bin} + 10'(WINDOW_LAG);
     end else if (read_residual) begin
-      read_bin <= (read_bin == residual_last) ? rerun_first_cell : read_bin + 10'd1;
+      read_bin <= residual_end ? rerun_first_cell : read_bin + 10'd1;
     end else if (issue_token) begin
       read_bin <= read_bin + 10'd1;
     end
@@ -285,7 +307,7 @@ module cfar_masker #(
 
   // Bank reads
   assign bank_read_enable  = read_target || read_residual || (issue_token && token_real);
-  assign bank_read_address = read_target ? target_bin : read_bin[8:0];
+  assign bank_read_address = read_target ? setup_target[8:0] : read_bin[8:0];
 
   // ============================================================
   // Read returns
@@ -358,9 +380,9 @@ module cfar_masker #(
 
   always_ff @(posedge datapath_clk) begin
     if (target_return) begin
-      target_value <= bank_read_data;
+      target_value <= read_data;
     end
-    capture_residual <= bank_read_data;
+    capture_residual <= read_data;
     capture_envelope <= envelope[residual_distance[2]];
     product_residual <= capture_residual;
     product_low      <= target_value * capture_envelope[7:0];
@@ -399,7 +421,7 @@ module cfar_masker #(
     .reset_n   (reset_n),
     .scan_en   (scan_en),
     .push      (token_delay[2]),
-    .push_data ({token_field[2], bank_read_data}),
+    .push_data ({token_field[2], read_data}),
     .pop       (feed_pop),
     .head      (feed_head),
     .empty     (feed_empty),
