@@ -30,8 +30,8 @@ cases:
 	python3 model/make_cases.py --out tests/cases
 
 # Constraints and taps on the placed database
-early: $(PLACED_ODB)
-	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+early: $(CHECK_ODB)
+	$(SIGNOFF) --early $(CHECK_ODB) --out build/signoff/early
 
 # Landing checks
 ci: mutants gpl early check-floorplan check-floorplan-bad

@@ -7,6 +7,9 @@ FLOW_CONFIG := flow/config.mk
 FLOW_CORES  := 6
 PLACED_ODB  := $(FLOW_BUILD)/3_3_dpl.odb
 
+# CI checks the globally placed database unless told otherwise
+CHECK_ODB   ?= $(FLOW_BUILD)/3_1_gpl.odb
+
 ORFS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/bahia_cfar/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
@@ -18,7 +21,7 @@ FLOW_RTL_FILES = $(or $(FLOW_RTL),$(shell python3 -c "import json; print(' '.joi
 FLOW_SDC       = constraints/func.sdc constraints/bahia_cfar.sdc
 STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad picture
 
 # --------------------------------------------------------------
 # Synthesis
@@ -64,17 +67,27 @@ place:     dpl
 # Checks
 # --------------------------------------------------------------
 
-check-floorplan: $(PLACED_ODB)
-	FLOOR_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+check-floorplan: $(CHECK_ODB)
+	FLOOR_ODB=$(CHECK_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must fail on a database with one bank moved off its row and
 # one cap_out pin moved, and on exactly those checks.
 FLOOR_BAD_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/bahia_cfar/base/check_floorplan_bad.log
 
-check-floorplan-bad: $(PLACED_ODB)
-	-FLOOR_ODB=$(PLACED_ODB) FLOOR_EDIT=tests/cases/floorplan/move_macro.tcl \
+check-floorplan-bad: $(CHECK_ODB)
+	-FLOOR_ODB=$(CHECK_ODB) FLOOR_EDIT=tests/cases/floorplan/move_macro.tcl \
 	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
 	grep -q "^FAIL macro_rows" $(FLOOR_BAD_LOG)
 	grep -q "^FAIL passthrough_x" $(FLOOR_BAD_LOG)
 	grep -q "^FLOORPLAN CHECK FAILED" $(FLOOR_BAD_LOG)
 	@echo "check-floorplan-bad: the bad floorplan failed as expected"
+
+# --------------------------------------------------------------
+# Placement picture
+# --------------------------------------------------------------
+
+doc/img/placement.png: $(PLACED_ODB) flow/picture.tcl
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 2 flow/picture.tcl
+
+picture: doc/img/placement.png

@@ -31,7 +31,8 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_args -routability_driven
 utl::teeStringBegin
 global_placement {*}$placement_args
 set placement_log [utl::teeStringEnd]
-set overflow [lindex [regexp -all -inline {overflow:\s*([0-9.]+)} $placement_log] end]
+set overflow [lindex [regexp -all -line -inline {^\s*[0-9]+ \|\s+([0-9.]+) \|} $placement_log] end]
+set routing_overflow [lindex [regexp -all -inline {Total routing overflow:\s*([0-9.]+)} $placement_log] end]
 
 # --------------------------------------------------------------
 # Fences
@@ -83,5 +84,6 @@ source flow/stitch.tcl
 set stage_notes [list \
   "stage 1 fence cells" [llength [dict get $fences passthrough_stage1]] \
   "stage 2 fence cells" [llength [dict get $fences passthrough_stage2]] \
-  "final overflow"      $overflow]
+  "placement overflow"  $overflow \
+  "routing overflow (estimate)" $routing_overflow]
 finish_stage 3_1_gpl

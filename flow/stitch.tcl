@@ -95,7 +95,10 @@ foreach members [bands [dict get $flops clk_core] $core_chains] {
   dict set chains $band [with_pairs [serpentine $members]]
   incr band
 }
-dict set chains $cap_chain [with_pairs [serpentine [dict get $flops clk_cap]]]
+# The clk_cap flops stand in two fences at the north and south ends of
+# the corridor, so the chain covers the north fence and then the south.
+lassign [bands [dict get $flops clk_cap] 2] south north
+dict set chains $cap_chain [with_pairs [concat [serpentine $north] [serpentine $south]]]
 
 # --------------------------------------------------------------
 # Connections

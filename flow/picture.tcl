@@ -1,0 +1,28 @@
+# ==============================================================
+# picture.tcl  Placement picture with the lanes highlighted
+# ==============================================================
+
+proc draw_placement {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+
+  # One colour per lane, the pass-through in a fifth
+  set group 0
+  foreach pattern {lane??0* lane??1* lane??2* lane??3* u_passthrough*} {
+    select -type Inst -name $pattern -highlight $group
+    incr group
+  }
+  gui::clear_selections
+
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
+}
+
+read_db $::env(PICTURE_ODB)
+gui::show draw_placement false
