@@ -21,7 +21,7 @@ FLOW_RTL_FILES = $(or $(FLOW_RTL),$(shell python3 -c "import json; print(' '.joi
 FLOW_SDC       = constraints/func.sdc constraints/bahia_cfar.sdc
 STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad picture
+.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad picture sizing report-paths
 
 # --------------------------------------------------------------
 # Synthesis
@@ -86,8 +86,33 @@ check-floorplan-bad: $(CHECK_ODB)
 # Placement picture
 # --------------------------------------------------------------
 
-doc/img/placement.png: $(PLACED_ODB) flow/picture.tcl
+doc/img/placement.png: flow/picture.tcl | $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/picture.tcl
 
 picture: doc/img/placement.png
+
+# --------------------------------------------------------------
+# Sizing: cell count at each REF_CELLS value
+# --------------------------------------------------------------
+
+SIZE_VALUES ?= 6 8 10 12
+
+sizing:
+	for value in $(SIZE_VALUES); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	    WORK_HOME=build/size/r$$value FLOW_BUILD=build/size/r$$value NUM_CORES=2 \
+	    YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) \
+	    VERILOG_TOP_PARAMS="REF_CELLS $$value" synth > build/size/r$$value.log 2>&1 || exit 1; \
+	  echo "REF_CELLS $$value"; \
+	  python3 flow/cell_count.py build/size/r$$value/reports/ihp-sg13g2/bahia_cfar/base/synth_stat.txt; \
+	done | tee build/size/sizing.rpt
+
+# --------------------------------------------------------------
+# Placed timing report
+# --------------------------------------------------------------
+
+REPORT_ODB ?= $(PLACED_ODB)
+
+report-paths: | $(REPORT_ODB)
+	REPORT_ODB=$(REPORT_ODB) $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths

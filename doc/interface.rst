@@ -14,7 +14,7 @@ configuration replies on a 32-bit AXI4-Stream. A 137-bit waveform bus
 passes through on its own clock. This document gives everything that is
 seen at the ports. The detection arithmetic is given in section 6 and
 the ordering rules in section 7. ``R`` stands for the parameter
-``REF_CELLS`` (6 to 12, 8 by default) throughout.
+``REF_CELLS`` (6 to 12, and 6 in this design) throughout.
 
 1. Ports
 ========

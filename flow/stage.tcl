@@ -200,13 +200,13 @@ proc report_stage {name} {
   puts $report [format "%-10s %-6s %10s %12s %10s" clock check "WNS (ns)" "TNS (ns)" endpoints]
   foreach {corner delay check} {slow max setup fast min hold} {
     foreach clock {clk_core clk_cap} {
-      set worst 0.0
+      set worst [get_property [lindex [find_timing_paths -path_group $clock -corner $corner \
+                                        -path_delay $delay -group_path_count 1] 0] slack]
       set total 0.0
       set failing 0
       foreach path [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
                       -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
         set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
         set total [expr {$total + $slack}]
         incr failing
       }
@@ -214,10 +214,8 @@ proc report_stage {name} {
     }
   }
   # Recovery and removal of the asynchronous resets
-  set worst 0.0
-  foreach path [find_timing_paths -path_group asynchronous -corner slow -path_delay max -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
+  set worst [get_property [lindex [find_timing_paths -path_group asynchronous -corner slow \
+                                    -path_delay max -group_path_count 1] 0] slack]
   puts $report [format "%-10s %-6s %10.3f" resets recovery $worst]
   close $report
   puts [exec cat $report_dir/$name.rpt]

@@ -1,1 +1,10 @@
 run,date,commit,stage,clk_core_wns_ns,clk_core_tns_ns,clk_cap_wns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,utilization_pct,note
+sizing-r6,2026-12-23,f222d0b,1_synth,,,,,,,1233464,,REF_CELLS 6: 68844 logic cells and 14715 flops; chosen (sizing.rst)
+sizing-r8,2026-12-23,f222d0b,1_synth,,,,,,,1311581,,REF_CELLS 8: 74431 logic cells and 15443 flops
+sizing-r10,2026-12-23,f222d0b,1_synth,,,,,,,1453631,,REF_CELLS 10: 88533 logic cells and 16319 flops
+sizing-r12,2026-12-23,f222d0b,1_synth,,,,,,,1552636,,REF_CELLS 12: 96100 logic cells and 17075 flops
+place-1,2026-12-23,d1564e0,3_3_dpl,-2.104,-2482.473,no failing path,not reported,not recorded,not routed,1679253,53.7,first real netlist; test pins free in the flow; egress and reset paths (place-1.rst)
+speed-1,2026-12-23,4303188,3_3_dpl,-1.809,-583.862,no failing path,-0.165,0.0991,not routed,1678567,53.2,RTL of place-1 with ABC's speed script and func-mode SDC (place-3.rst)
+place-2,2026-12-23,5367b34,3_3_dpl,-0.618,-16.348,no failing path,not reported,not recorded,not routed,1673076,53.2,ingress input and lane word slices; reset per region (place-1.rst)
+place-3,2026-12-23,f222d0b,3_3_dpl,-0.246,-11.386,no failing path,-0.171,0.0998,not routed,1681045,53.2,masker context copy; write-data reserve 0.360 ns (place-3.rst)
+speed-3,2026-12-23,f222d0b,3_3_dpl,-0.727,-29.742,2.916,-0.171,0.0988,not routed,1719995,53.2,RTL of place-3 with ABC's speed script; area script kept (place-3.rst)
