@@ -263,9 +263,9 @@ module cfar_lane #(
 
   logic [1:0]  target_count;
   logic [15:0] bank_read_data [2];
-  logic        masker_read_enable;
+  logic [1:0]  masker_read_enable;
   logic [8:0]  masker_read_address;
-  logic        masker_write_enable;
+  logic [1:0]  masker_write_enable;
   logic [8:0]  masker_write_address;
   logic [15:0] masker_write_data;
 
@@ -378,12 +378,12 @@ module cfar_lane #(
       logic mask_write;
 
       assign fill_write = step_valid && !step_flush && step_bank == 1'(b);
-      assign mask_write = masker_write_enable && masker_bank == 1'(b);
+      assign mask_write = masker_write_enable[b];
 
       sram_2p_512x16 u_sram (
         .clk           (clk),
         .reset_n       (reset_n),
-        .read_enable   (masker_read_enable && masker_bank == 1'(b)),
+        .read_enable   (masker_read_enable[b]),
         .read_address  (masker_read_address),
         .read_data     (bank_read_data[b]),
         .write_enable  (fill_write || mask_write),

@@ -33,11 +33,11 @@ module cfar_masker #(
   input  logic [8:0]  second_target,
   output logic        detection_counted,
 
-  // Bank in shot_bank
-  output logic        bank_read_enable,
+  // Bank in shot_bank, one enable per bank
+  output logic [1:0]  bank_read_enable,
   output logic [8:0]  bank_read_address,
   input  logic [15:0] bank_read_data [2],
-  output logic        bank_write_enable,
+  output logic [1:0]  bank_write_enable,
   output logic [8:0]  bank_write_address,
   output logic [15:0] bank_write_data,
 
@@ -200,17 +200,20 @@ module cfar_masker #(
   logic [2:0] target_delay;
   logic [2:0] residual_delay;
   logic [2:0] token_delay;
-  logic       write_valid;
+  logic [1:0] write_valid;
+  logic       write_seen;
+  logic       read_any;
 
   assign more_passes   = !pass_second && pass_count == 2'd2;
   assign residual_end  = read_bin == residual_last || read_bin == {1'b0, last_bin};
   assign rerun_end     = read_bin == rerun_last_cell || read_bin == shot_end_cell;
   assign skip          = target_return && read_data < strong_threshold;
   assign read_target   = state == SETUP && pass_count != 2'd0;
-  assign read_residual = state == READ && !skip;
+  assign read_residual = state == READ;
   assign issue_token   = state == RERUN && feed_count < 3'(FEED_DEPTH);
   assign token_real    = read_bin <= {1'b0, last_bin};
   assign drained       = token_delay == '0 && feed_empty && !rerun_busy;
+  assign write_seen    = |write_valid;
   assign shot_start    = state == IDLE && shot_pending && envelope_ready;
   assign load_end      = state == FINISH && drained && out_free;
 
@@ -221,7 +224,7 @@ module cfar_masker #(
       writes_seen <= 1'b0;
       shot_bank   <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (write_seen) begin
         writes_seen <= 1'b1;
       end
       case (state)
@@ -251,14 +254,14 @@ module cfar_masker #(
             // Re-run reads start only after the first residual write
             // has been presented, so no re-run read meets a write of
             // its bin at the macro.
-            state <= (writes_seen || write_valid) ? RERUN : SETTLE;
+            state <= (writes_seen || write_seen) ? RERUN : SETTLE;
           end
         end
         SETTLE: begin
           if (skip) begin
             pass_second <= 1'b1;
             state       <= more_passes ? SETUP : FINISH;
-          end else if (write_valid) begin
+          end else if (write_seen) begin
             state <= RERUN;
           end
         end
@@ -306,7 +309,11 @@ module cfar_masker #(
   end
 
   // Bank reads
-  assign bank_read_enable  = read_target || read_residual || (issue_token && token_real);
+  // The read enables do not wait for the target compare, which would put
+  // it on the SRAM pin path. A skipped pass therefore reads one more
+  // residual bin, and that read is dropped with the others in flight.
+  assign read_any          = read_target || read_residual || (issue_token && token_real);
+  assign bank_read_enable  = {read_any && read_bank, read_any && !read_bank};
   assign bank_read_address = read_target ? setup_target[8:0] : read_bin[8:0];
 
   // ============================================================
@@ -361,20 +368,31 @@ module cfar_masker #(
   logic [15:0] product_residual;
   logic [23:0] product_low;
   logic [23:0] product_high;
+  logic        sidelobe_valid;
+  logic [15:0] sidelobe_residual;
+  logic [16:0] sidelobe_sum;
+  logic [7:0]  sidelobe_top;
+  logic        difference_valid;
+  logic [8:0]  lower_difference;
+  logic [7:0]  upper_residual;
+  logic [7:0]  upper_sidelobe;
+  logic [8:0]  upper_difference;
   logic [15:0] target_value;
-  logic [15:0] sidelobe;
-  logic [16:0] difference;
   logic [8:0]  write_pointer;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      capture_valid <= 1'b0;
-      product_valid <= 1'b0;
-      write_valid   <= 1'b0;
+      capture_valid    <= 1'b0;
+      product_valid    <= 1'b0;
+      sidelobe_valid   <= 1'b0;
+      difference_valid <= 1'b0;
+      write_valid      <= '0;
     end else begin
-      capture_valid <= residual_delay[2];
-      product_valid <= capture_valid;
-      write_valid   <= product_valid;
+      capture_valid    <= residual_delay[2];
+      product_valid    <= capture_valid;
+      sidelobe_valid   <= product_valid;
+      difference_valid <= sidelobe_valid;
+      write_valid      <= {difference_valid && read_bank, difference_valid && !read_bank};
     end
   end
 
@@ -389,18 +407,32 @@ module cfar_masker #(
     product_high     <= target_value * capture_envelope[15:8];
   end
 
-  // floor(r * E / 65536), subtracted and clamped at 0
-  assign sidelobe   = 16'((32'(product_low) + {product_high, 8'h00}) >> 16);
-  assign difference = {1'b0, product_residual} - {1'b0, sidelobe};
+  // floor(r * E / 65536) over two cycles, then subtracted and clamped at 0
+  // The sum and the subtract are split at byte boundaries, because area
+  // mapping turns each into one long ripple chain. Bits 15:8 of the sum
+  // are bits 7:0 of the sidelobe, and bit 16 carries into its upper byte.
+  always_ff @(posedge datapath_clk) begin
+    sidelobe_sum      <= 17'(product_low[23:8]) + 17'(product_high[15:0]);
+    sidelobe_top      <= product_high[23:16];
+    sidelobe_residual <= product_residual;
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    lower_difference <= {1'b0, sidelobe_residual[7:0]} - {1'b0, sidelobe_sum[15:8]};
+    upper_residual   <= sidelobe_residual[15:8];
+    upper_sidelobe   <= sidelobe_top + 8'(sidelobe_sum[16]);
+  end
+
+  assign upper_difference = {1'b0, upper_residual} - {1'b0, upper_sidelobe} - 9'(lower_difference[8]);
 
   always_ff @(posedge datapath_clk) begin
     if (state == SETUP) begin
       write_pointer <= setup_residual_first[8:0];
-    end else if (product_valid) begin
+    end else if (difference_valid) begin
       write_pointer <= write_pointer + 9'd1;
     end
     bank_write_address <= write_pointer;
-    bank_write_data    <= difference[16] ? 16'h0000 : difference[15:0];
+    bank_write_data    <= upper_difference[8] ? 16'h0000 : {upper_difference[7:0], lower_difference[7:0]};
   end
 
   assign bank_write_enable = write_valid;
@@ -478,6 +510,6 @@ module cfar_masker #(
 
   assert property (@(posedge clk) disable iff (!reset_n) feed_count <= 3'(FEED_DEPTH));
   assert property (@(posedge clk) disable iff (!reset_n) !(load_detection && load_end));
-  assert property (@(posedge clk) disable iff (!reset_n) !(bank_read_enable && state == IDLE));
+  assert property (@(posedge clk) disable iff (!reset_n) !(bank_read_enable != '0 && state == IDLE));
 
 endmodule
