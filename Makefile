@@ -34,7 +34,7 @@ early: $(CHECK_ODB)
 	$(SIGNOFF) --early $(CHECK_ODB) --out build/signoff/early
 
 # Landing checks
-ci: mutants gpl early check-floorplan check-floorplan-bad
+ci: mutants dpl early check-floorplan check-floorplan-bad report-paths
 
 # Full sign-off
 signoff:

@@ -7,8 +7,9 @@ FLOW_CONFIG := flow/config.mk
 FLOW_CORES  := 6
 PLACED_ODB  := $(FLOW_BUILD)/3_3_dpl.odb
 
-# CI checks the globally placed database unless told otherwise
-CHECK_ODB   ?= $(FLOW_BUILD)/3_1_gpl.odb
+# Checks read the legalized database, since global placement may leave
+# cells inside a halo that detailed placement then moves out
+CHECK_ODB   ?= $(PLACED_ODB)
 
 ORFS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/bahia_cfar/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
