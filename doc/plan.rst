@@ -54,11 +54,12 @@ lagging and ``REF_CELLS`` leading reference cells around two guard
 cells on each side. Each step inserts the bin that enters the leading
 side and the bin that moves from the guard into the lagging side, and
 drops the leading cell that becomes a guard cell and the oldest lagging
-cell. Every entry keeps its value and its rank. It compares itself with
-both new values and takes its new rank from the two insert and the two
-drop decisions in the same cycle. This one-cycle recurrence is the
-critical path of the design. Rank selection, the 16 x 8 threshold
-multiply and the compare are pipelined after it.
+cell. Every entry keeps its value and its rank. Whether each insert
+sorts below an entry and whether each dropped cell ranks below it are
+decided a cycle ahead in a compare stage, against the window as the
+previous step leaves it. The entry then adds the four decisions to its
+rank in one cycle, so the recurrence is a small adder. Rank selection,
+the 16 x 8 threshold multiply and the compare are pipelined after it.
 
 Cells beyond either end of a shot enter the window as full scale, so
 they sort above every real cell. The rank is scaled down to the number
@@ -126,9 +127,9 @@ shot per channel every 1,024 cycles. The margin holds while the egress
 carries fewer than about 500 words per shot, since it sends one word per
 cycle and the credits then never run out. A shot without detections
 runs at one beat per cycle because the credit loop (beat, lane entry,
-window, rank select, multiply, compare and credit return, with one
-more register each way for the east lanes) is shorter than the 16
-credits.
+window compare and update, rank select, multiply, compare and credit
+return, with one more register each way for the east lanes) is shorter
+than the 16 credits.
 
 3.2 Latency
 -----------
@@ -142,17 +143,20 @@ always ready, counting cycles from the shot's last beat. ``W`` is
    =====================================================  ======  =======
    Step                                                   Cycles  Ends at
    =====================================================  ======  =======
-   Detector tail, last 10 CUTs, pipeline, east stage      20      20
+   Detector tail, last 10 CUTs, pipeline, east stage      21      21
    Envelope copy, 32 entries per lane, lanes in turn      131     131
    Mask pass 1, residual read, 63 bins and pipeline       70      201
-   Re-run 1, 2W + 1 CUTs and 2(``REF_CELLS`` + 2) cells   111     312
-   Mask pass 2                                            69      381
-   Re-run 2                                               111     492
+   Re-run 1, 2W + 1 CUTs and 2(``REF_CELLS`` + 2) cells   112     313
+   Mask pass 2                                            69      382
+   Re-run 2                                               112     494
    =====================================================  ======  =======
 
-The masker is therefore free about 492 cycles after the last beat (524
-at ``REF_CELLS`` = 12), before the next full shot's last beat at 522 or
-later. When every re-run CUT is a detection, at most 4 x (16 queued + 20
+The masker is therefore free about 494 cycles after the last beat,
+before the next full shot's last beat at 522 or later. At
+``REF_CELLS`` = 12 it is free after about 526 cycles, on the cycle of
+the next shot's last beat at 526, so in this worst case that beat can
+wait a few cycles for the end-of-shot word (section 3.3). When every
+re-run CUT is a detection, at most 4 x (16 queued + 20
 tail + 2(2W + 1) re-run + 1 end of shot) = 812 words follow the last
 beat (892 at ``REF_CELLS`` = 12). The egress serves that shot's words
 ahead of replies and of newer shots, so the last one leaves by about

@@ -35,10 +35,8 @@ module cfar_engine #(
   output logic                busy
 );
 
-  localparam int CELLS       = 2 * REF_CELLS;
-  localparam int RANK_BITS   = $clog2(CELLS);
-  localparam int RECIP_SHIFT = 14;
-  localparam int RECIP       = (2**RECIP_SHIFT + CELLS - 1) / CELLS;
+  localparam int CELLS     = 2 * REF_CELLS;
+  localparam int RANK_BITS = $clog2(CELLS);
 
   logic engine_clk;
   logic accept;
@@ -138,6 +136,40 @@ module cfar_engine #(
   end
 
   // ============================================================
+  // Compare stage
+  // ============================================================
+
+  logic                 compare_valid;
+  logic                 compare_judge;
+  logic [8:0]           compare_bin;
+  logic [TAG_BITS-1:0]  compare_tag;
+  logic [9:0]           compare_product;
+  logic                 compare_left_real;
+  logic                 compare_right_real;
+  logic [7:0]           compare_scale;
+  logic [15:0]          compare_strong;
+
+  always_ff @(posedge engine_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= entry_valid;
+    end
+  end
+
+  // Parameters move with the steps, so two shots can share the pipeline
+  always_ff @(posedge engine_clk) begin
+    compare_judge      <= entry_judge;
+    compare_bin        <= entry_bin;
+    compare_tag        <= entry_tag;
+    compare_product    <= 10'(entry_rank) * 10'(real_count);
+    compare_left_real  <= guard_real[3];
+    compare_right_real <= guard_real[1];
+    compare_scale      <= entry_scale;
+    compare_strong     <= entry_strong;
+  end
+
+  // ============================================================
   // Window stage
   // ============================================================
 
@@ -147,18 +179,18 @@ module cfar_engine #(
   logic [15:0]                     cut_value;
   logic [15:0]                     left_value;
   logic [15:0]                     right_value;
-  logic [9:0]                      rank_product;
-  logic [4:0]                      order;
 
   cfar_window #(
     .REF_CELLS (REF_CELLS)
   ) u_window (
     .clk          (clk),
     .scan_en      (scan_en),
-    .advance      (entry_valid && !hold),
+    .load         (entry_valid && !hold),
     .first        (entry_first),
     .slot         (entry_slot),
     .insert_value (entry_value),
+    .staged       (compare_valid),
+    .advance      (compare_valid && !hold),
     .cell_value   (cell_value),
     .cell_empty   (cell_empty),
     .cell_rank    (cell_rank),
@@ -167,60 +199,69 @@ module cfar_engine #(
     .right_value  (right_value)
   );
 
-  // Order statistic k = ceil(q * n / 2R), the division done as a
-  // multiplication by the rounded-up reciprocal, exact for q, n <= 2R
-  assign rank_product = 10'(entry_rank) * 10'(real_count);
-  assign order        = 5'(((21'(rank_product) + 21'(CELLS - 1)) * 21'(RECIP)) >> RECIP_SHIFT);
+  // Order statistic k = ceil(q * n / 2R), kept as the rank k - 1 of the
+  // cell to select. The division is a ladder of compares with the
+  // multiples of 2R, which holds for q, n <= 2R.
+  logic [CELLS:0]       product_above;
+  logic [RANK_BITS-1:0] order_rank;
 
-  logic                window_valid;
-  logic                window_judge;
-  logic [8:0]          window_bin;
-  logic [TAG_BITS-1:0] window_tag;
-  logic [4:0]          window_order;
-  logic                window_left_real;
-  logic                window_right_real;
-  logic [7:0]          window_scale;
-  logic [15:0]         window_strong;
+  always_comb begin
+    order_rank = '0;
+    for (int j = 0; j <= CELLS; j++) begin
+      product_above[j] = compare_product > 10'(j * CELLS);
+    end
+    for (int j = 1; j < CELLS; j++) begin
+      if (product_above[j] && !product_above[j+1]) begin
+        order_rank = order_rank | RANK_BITS'(j);
+      end
+    end
+  end
+
+  logic                 window_valid;
+  logic                 window_judge;
+  logic [8:0]           window_bin;
+  logic [TAG_BITS-1:0]  window_tag;
+  logic                 window_order_valid;
+  logic [RANK_BITS-1:0] window_order_rank;
+  logic                 window_left_real;
+  logic                 window_right_real;
+  logic [7:0]           window_scale;
+  logic [15:0]          window_strong;
 
   always_ff @(posedge engine_clk or negedge reset_n) begin
     if (!reset_n) begin
       window_valid <= 1'b0;
     end else begin
-      window_valid <= entry_valid;
+      window_valid <= compare_valid;
     end
   end
 
-  // Parameters move with the steps, so two shots can share the pipeline
   always_ff @(posedge engine_clk) begin
-    window_judge      <= entry_judge;
-    window_bin        <= entry_bin;
-    window_tag        <= entry_tag;
-    window_order      <= order;
-    window_left_real  <= guard_real[3];
-    window_right_real <= guard_real[1];
-    window_scale      <= entry_scale;
-    window_strong     <= entry_strong;
+    window_judge       <= compare_judge;
+    window_bin         <= compare_bin;
+    window_tag         <= compare_tag;
+    window_order_valid <= product_above[0];
+    window_order_rank  <= order_rank;
+    window_left_real   <= compare_left_real;
+    window_right_real  <= compare_right_real;
+    window_scale       <= compare_scale;
+    window_strong      <= compare_strong;
   end
 
   // ============================================================
   // Select stage
   // ============================================================
 
-  logic [CELLS-1:0]     hit;
-  logic [15:0]          threshold;
-  logic                 order_valid;
-  logic [RANK_BITS-1:0] order_rank;
-  logic [15:0]          left_neighbour;
-  logic [15:0]          right_neighbour;
-  logic                 local_strong;
-
-  assign order_valid = window_order != 5'd0;
-  assign order_rank  = RANK_BITS'(window_order - 5'd1);
+  logic [CELLS-1:0] hit;
+  logic [15:0]      threshold;
+  logic [15:0]      left_neighbour;
+  logic [15:0]      right_neighbour;
+  logic             local_strong;
 
   always_comb begin
     threshold = '0;
     for (int e = 0; e < CELLS; e++) begin
-      hit[e]    = order_valid && cell_rank[e] == order_rank;
+      hit[e]    = window_order_valid && cell_rank[e] == window_order_rank;
       threshold = threshold | (cell_value[e] & {16{hit[e]}});
     end
     threshold = threshold | {16{|(hit & cell_empty)}};
@@ -251,7 +292,7 @@ module cfar_engine #(
   end
 
   always_ff @(posedge engine_clk) begin
-    select_judge     <= window_judge && order_valid;
+    select_judge     <= window_judge && window_order_valid;
     select_bin       <= window_bin;
     select_tag       <= window_tag;
     select_amplitude <= cut_value;
@@ -319,7 +360,7 @@ module cfar_engine #(
     result_tag       <= product_tag;
   end
 
-  assign busy = entry_valid || window_valid || select_valid || product_valid || result_valid;
+  assign busy = entry_valid || compare_valid || window_valid || select_valid || product_valid || result_valid;
 
   // ============================================================
   // Checks
@@ -327,8 +368,8 @@ module cfar_engine #(
 
   // The ranks form a permutation, so exactly one cell holds rank k-1
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(window_valid && window_judge && order_valid) || (hit != 0 && (hit & (hit - 1)) == 0));
+    !(window_valid && window_judge && window_order_valid) || (hit != 0 && (hit & (hit - 1)) == 0));
   assert property (@(posedge clk) disable iff (!reset_n)
-    !window_valid || window_order <= 5'(CELLS));
+    !compare_valid || compare_product <= 10'(CELLS * CELLS));
 
 endmodule
