@@ -94,3 +94,4 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.0
+export REPAIR_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone

@@ -12,7 +12,7 @@ repair_design -verbose
 
 # Both corners stay loaded, and setup is repaired against the slow one,
 # where it is signed off.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone" \
+repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 finish_stage 3_2_repair

@@ -167,17 +167,37 @@ module cfar_egress #(
   end
 
   // ============================================================
-  // Output register
+  // Output registers
   // ============================================================
+
+  // The merge sits between the lanes and the output registers sit at the
+  // east pins, about 1.5 mm apart, so the merged word takes one register
+  // slice on the way.
+  logic        merged_valid;
+  logic        merged_ready;
+  logic [32:0] merged_data;
+
+  cfar_slice #(
+    .WIDTH (33)
+  ) u_merge (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (any_request),
+    .in_data   (merged_word),
+    .in_ready  (output_ready),
+    .out_valid (merged_valid),
+    .out_data  (merged_data),
+    .out_ready (merged_ready)
+  );
 
   cfar_slice #(
     .WIDTH (33)
   ) u_output (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (any_request),
-    .in_data   (merged_word),
-    .in_ready  (output_ready),
+    .in_valid  (merged_valid),
+    .in_data   (merged_data),
+    .in_ready  (merged_ready),
     .out_valid (m_axis_tvalid),
     .out_data  ({m_axis_tlast, m_axis_tdata}),
     .out_ready (m_axis_tready)
