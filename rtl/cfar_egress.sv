@@ -89,46 +89,37 @@ module cfar_egress #(
   // round robin that runs only when no such word waits.
   logic [3:0]  old_request;
   logic [4:0]  new_request;
+  logic [3:0]  old_masked;
+  logic [4:0]  new_masked;
   logic [3:0]  old_grant;
+  logic [4:0]  new_choice;
   logic [4:0]  new_grant;
-  logic [1:0]  old_last;
-  logic [2:0]  new_last;
+  logic [3:0]  old_mask;
+  logic [4:0]  new_mask;
   logic        any_old;
   logic        any_request;
   logic        output_ready;
   logic        issue;
   logic [32:0] merged_word;
 
+  // Each mask holds the sources after the last grant, which win first.
+  // The lowest set bit is then found with one subtraction.
+  function automatic logic [3:0] lowest4(input logic [3:0] value);
+    return value & (~value + 4'd1);
+  endfunction
+
+  function automatic logic [4:0] lowest5(input logic [4:0] value);
+    return value & (~value + 5'd1);
+  endfunction
+
   assign old_request = word_valid & word_old;
   assign any_old     = |old_request;
   assign new_request = {!reply_empty, word_valid};
-
-  always_comb begin
-    logic [1:0] index;
-    old_grant = '0;
-    for (int step = 1; step <= 4; step++) begin
-      index = old_last + 2'(step);
-      if (old_request[index] && old_grant == '0) begin
-        old_grant[index] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    logic [3:0] sum;
-    logic [2:0] index;
-    new_grant = '0;
-    for (int step = 1; step <= 5; step++) begin
-      sum   = {1'b0, new_last} + 4'(step);
-      index = sum >= 4'd5 ? 3'(sum - 4'd5) : sum[2:0];
-      if (new_request[index] && new_grant == '0) begin
-        new_grant[index] = 1'b1;
-      end
-    end
-    if (any_old) begin
-      new_grant = '0;
-    end
-  end
+  assign old_masked  = old_request & old_mask;
+  assign new_masked  = new_request & new_mask;
+  assign old_grant   = (old_masked != '0) ? lowest4(old_masked) : lowest4(old_request);
+  assign new_choice  = (new_masked != '0) ? lowest5(new_masked) : lowest5(new_request);
+  assign new_grant   = any_old ? '0 : new_choice;
 
   assign any_request = any_old || new_request != '0;
   assign issue       = any_request && output_ready;
@@ -137,21 +128,13 @@ module cfar_egress #(
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      old_last <= 2'd3;
-      new_last <= 3'd4;
+      old_mask <= '0;
+      new_mask <= '0;
     end else if (issue) begin
       if (any_old) begin
-        for (int n = 0; n < 4; n++) begin
-          if (old_grant[n]) begin
-            old_last <= 2'(n);
-          end
-        end
+        old_mask <= ~(old_grant | (old_grant - 4'd1));
       end else begin
-        for (int n = 0; n < 5; n++) begin
-          if (new_grant[n]) begin
-            new_last <= 3'(n);
-          end
-        end
+        new_mask <= ~(new_grant | (new_grant - 5'd1));
       end
     end
   end

@@ -8,3 +8,6 @@ speed-1,2026-12-23,4303188,3_3_dpl,-1.809,-583.862,no failing path,-0.165,0.0991
 place-2,2026-12-23,5367b34,3_3_dpl,-0.618,-16.348,no failing path,not reported,not recorded,not routed,1673076,53.2,ingress input and lane word slices; reset per region (place-1.rst)
 place-3,2026-12-23,f222d0b,3_3_dpl,-0.246,-11.386,no failing path,-0.171,0.0998,not routed,1681045,53.2,masker context copy; write-data reserve 0.360 ns (place-3.rst)
 speed-3,2026-12-23,f222d0b,3_3_dpl,-0.727,-29.742,2.916,-0.171,0.0988,not routed,1719995,53.2,RTL of place-3 with ABC's speed script; area script kept (place-3.rst)
+place-4,2026-12-23,1bb4859,3_3_dpl,-2.024,-17.348,2.830,-0.166,not recorded,not routed,1786037,53.1,masker write stages and window compare stage; rebuffer chain on the egress round robin (place-4.rst)
+place-4a,2026-12-23,1bb4859,3_3_dpl,-1.669,-25.768,2.830,-0.166,as place-4,not routed,1784178,53.0,place-4's placement repaired without the buffer move (place-4.rst)
+place-4b,2026-12-23,1bb4859,3_3_dpl,-8.679,-4969.563,3.309,-0.166,as place-4,not routed,1728503,51.9,place-4's placement with the rebuffer cells removed after repair; rejected (place-4.rst)
