@@ -19,6 +19,10 @@ module bahia_cfar_tb;
   localparam longint CYCLE_LIMIT = 400000;
   localparam longint STALL_LIMIT = 20000;
 
+  // Cycles after a reset rises in which its domain is still held
+  localparam int CORE_RELEASE_CYCLES = 3;
+  localparam int CAP_RELEASE_CYCLES  = 2;
+
   localparam logic [3:0] OP_BEAT    = 4'd0;
   localparam logic [3:0] OP_IDLE    = 4'd1;
   localparam logic [3:0] OP_RESET   = 4'd2;
@@ -405,11 +409,12 @@ module bahia_cfar_tb;
     if (checking) begin
       // A flop that starts at a random value sees no reset edge when the run
       // begins in reset, so the first clock edge is left unjudged.
-      if (!rst_core_n || (!test_mode && core_release < 2)) begin
+      if (!rst_core_n || (!test_mode && core_release < CORE_RELEASE_CYCLES)) begin
         if (core_cycle > 1 && s_axis_tready !== 1'b0)
-          fail("s_axis_tready high during core reset");
+          fail($sformatf("s_axis_tready high in core reset or %0d cycles after it", CORE_RELEASE_CYCLES));
         if (core_cycle > 1 && m_axis_tvalid !== 1'b0)
-          fail($sformatf("m_axis_tvalid high during core reset, %s", describe(m_axis_tdata)));
+          fail($sformatf("m_axis_tvalid high in core reset or %0d cycles after it, %s",
+                         CORE_RELEASE_CYCLES, describe(m_axis_tdata)));
         egress_waiting = 1'b0;
       end else begin
         // ingress
@@ -602,7 +607,7 @@ module bahia_cfar_tb;
   always @(posedge clk_cap) begin
     cap_cycle++;
     if (cap_checking) begin
-      if (!rst_cap_n || (!test_mode && cap_release < 2)) begin
+      if (!rst_cap_n || (!test_mode && cap_release < CAP_RELEASE_CYCLES)) begin
         if (cap_cycle > 1 && cap_out_valid !== 1'b0) fail("cap_out_valid high during capture reset");
       end else if (cap_history_lost[1]) begin
         if (cap_out_valid !== 1'b0)
@@ -619,7 +624,7 @@ module bahia_cfar_tb;
       cap_history[1] = cap_history[0];
       cap_history_lost[1] = cap_history_lost[0];
       cap_history[0] = {cap_in_valid, cap_in_side, cap_in_data};
-      cap_history_lost[0] = !rst_cap_n || (!test_mode && cap_release < 2);
+      cap_history_lost[0] = !rst_cap_n || (!test_mode && cap_release < CAP_RELEASE_CYCLES);
 
       if (!rst_cap_n) cap_release = 0;
       else if (cap_release < 1000) cap_release++;
