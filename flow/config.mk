@@ -91,7 +91,7 @@ export SPARE_CELLS    = sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and
 # --------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.0
 export REPAIR_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone
