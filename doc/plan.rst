@@ -244,8 +244,12 @@ The outline is set by 52% utilization (cells and macros over the core)
 and a 2:1 aspect ratio. The plan's first estimate was 0.736 mm2 of
 macros, about 0.97 mm2 of standard cells after the clock tree and
 repair, and about 0.03 mm2 of spare cells, so a core of about 3.32 mm2,
-or 2,575 x 1,288 um. The first synthesis replaces the estimate, and the
-outline is frozen with the RTL. Section 9 gives the measured figures.
+or 2,575 x 1,288 um. The first synthesis replaced the estimate. The
+floorplan stage takes the synthesized cell area, adds the growth of scan
+replacement and the spare groups, and sizes the core at 52% with the
+macros. At ``REF_CELLS`` = 6 this gives a core of 3,081.12 x 1,542.24 um
+inside a die of 3,121.44 x 1,587.60 um (section 9). The outline is
+frozen with the RTL.
 
 6.2 Macros
 ----------
@@ -279,7 +283,10 @@ the south edge. Data flows from west to east. ``cfar_ingress`` sits at
 the west edge, ``cfar_egress`` at the east edge, and each lane's logic
 in the band next to its own SRAM pair. A bus that crosses more than
 1.5 mm of the die gets one pipeline stage, so the east lanes' inputs
-and the west lanes' outputs are registered once more on the way.
+are registered once more on the way. Every lane's word bus passes a
+register slice before the egress merge, the reply credit is registered
+on its way back to the ingress, and the ingress takes each beat into a
+register slice, so that ``s_axis_tready`` comes from registers.
 
 7. Power grid
 =============
@@ -315,8 +322,41 @@ first stage. Shift runs at 25 MHz.
 9. Measured figures
 ===================
 
-The figures below are filled from the runs that measured them, and
-each names its run in the runs table.
+The figures below were measured on the trial netlist, and each names
+its run in the runs table. Timing is at detailed placement with ideal
+clocks and placement parasitics, at the slow corner for setup and the
+fast corner for hold.
+
+.. table:: Measured figures of the trial netlist
+
+   ==================================  ======================  =========================  =========
+   Figure                              Plan                    Measured                   Run
+   ==================================  ======================  =========================  =========
+   ``REF_CELLS``                       8                       6                          sizing-r6
+   Logic cells at synthesis            about 33,000            72,421                     place-7
+   Flip-flops                          \-                      16,065                     place-7
+   Cell area at synthesis, no buffers  \-                      1.309 mm2                  place-7
+   Macro area                          0.736 mm2               0.736 mm2                  place-7
+   Core                                2,575 x 1,288 um        3,081.12 x 1,542.24 um     place-7
+   Die                                 \-                      3,121.44 x 1,587.60 um     place-7
+   Die area                            \-                      4.956 mm2                  place-7
+   Utilization, placed                 52%                     52.9%                      place-7
+   Spare groups and area               about 2.9%              496 groups, 3.94%          place-7
+   Shot period                         520 cycles at R = 6     520 cycles                 workload
+   Shot latency                        at most 1,000 cycles    470 cycles                 workload
+   clk_core setup WNS                  at least -0.42 ns       +1.021 ns                  place-7
+   clk_cap setup WNS                   at least -0.5 ns        +2.545 ns                  place-7
+   Reset recovery WNS                  \-                      +2.042 ns                  place-7
+   Hold WNS, fast corner               reported only           -0.158 ns                  place-7
+   Masker write data reserve           at least 0.6 ns         3.498 ns                   place-7
+   Masker FIFO input reserve           at least 0.6 ns         4.100 ns                   place-7
+   ==================================  ======================  =========================  =========
+
+The cell count is 2.2 times the plan's figure at every legal value of
+``REF_CELLS``, so the value nearest the plan was kept and the outline
+grew with the measured area. The lanes' window engines and maskers,
+with the register stages that placed timing called for, make up most
+of it. The shot period and latency come from the bench's workload run.
 
 10. B stepping
 ==============

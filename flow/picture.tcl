@@ -21,7 +21,7 @@ proc draw_placement {} {
   gui::clear_selections
 
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
+  save_image -resolution [expr {$width / 800.0}] $::env(PICTURE_PNG)
 }
 
 read_db $::env(PICTURE_ODB)

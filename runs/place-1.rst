@@ -39,12 +39,12 @@ flow now places in func mode (commit 4303188). place-2 then gave:
 
 .. table:: place-1 against place-2, slow corner, detailed placement
 
-   ========  =============  =============  ================  ==================
+   ========  =============  =============  =================  ===================
    Run       clk_core WNS   clk_core TNS   Failing endpoints  Worst path
-   ========  =============  =============  ================  ==================
+   ========  =============  =============  =================  ===================
    place-1   -2.104 ns      -2482.5 ns     4038               lane FIFO to egress
    place-2   -0.618 ns      -16.3 ns       210                window order stage
-   ========  =============  =============  ================  ==================
+   ========  =============  =============  =================  ===================
 
 The bench passed on the new RTL with shot_cycles 520 and latency_cycles
 469. Hold was not reported in these two runs.

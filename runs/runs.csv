@@ -11,3 +11,7 @@ speed-3,2026-12-23,f222d0b,3_3_dpl,-0.727,-29.742,2.916,-0.171,0.0988,not routed
 place-4,2026-12-23,1bb4859,3_3_dpl,-2.024,-17.348,2.830,-0.166,not recorded,not routed,1786037,53.1,masker write stages and window compare stage; rebuffer chain on the egress round robin (place-4.rst)
 place-4a,2026-12-23,1bb4859,3_3_dpl,-1.669,-25.768,2.830,-0.166,as place-4,not routed,1784178,53.0,place-4's placement repaired without the buffer move (place-4.rst)
 place-4b,2026-12-23,1bb4859,3_3_dpl,-8.679,-4969.563,3.309,-0.166,as place-4,not routed,1728503,51.9,place-4's placement with the rebuffer cells removed after repair; rejected (place-4.rst)
+place-5,2026-12-23,a32a20f,3_3_dpl,-0.494,-3.819,2.830,-0.171,0.0991,not routed,1790063,53.2,egress merge slice; egress round robin and detector select stage left (place-5.rst)
+place-5td,2026-12-23,a32a20f,3_3_dpl,0.913,0.000,2.414,-0.170,0.0989,not routed,1782396,53.0,netlist of place-5 with timing-driven global placement; recovery +1.563 ns; routing overflow estimate 2.67 (place-5.rst)
+place-6,2026-12-23,f506bec,3_3_dpl,-0.125,-0.283,2.830,-0.172,0.0987,not routed,1785769,53.1,egress round robin by masks; recovery -0.037 ns (place-5.rst)
+place-7,2026-12-23,c368342,3_3_dpl,1.021,0.000,2.545,-0.158,0.0993,not routed,1779366,52.9,timing-driven global placement with the egress masks; recovery +2.042 ns; reserves 3.498 and 4.100 ns (place-7.rst)
