@@ -173,6 +173,8 @@ module cfar_egress #(
     .out_ready (merged_ready)
   );
 
+  logic output_last;
+
   cfar_slice #(
     .WIDTH (33)
   ) u_output (
@@ -182,9 +184,14 @@ module cfar_egress #(
     .in_data   (merged_data),
     .in_ready  (merged_ready),
     .out_valid (m_axis_tvalid),
-    .out_data  ({m_axis_tlast, m_axis_tdata}),
+    .out_data  ({output_last, m_axis_tdata}),
     .out_ready (m_axis_tready)
   );
+
+  // The slice's data registers have no reset, so tlast is qualified by
+  // tvalid. It is then low from reset on instead of unknown until the
+  // first word.
+  assign m_axis_tlast = output_last && m_axis_tvalid;
 
   assert property (@(posedge clk) disable iff (!reset_n) (({old_grant, new_grant} & ({old_grant, new_grant} - 1'b1)) == '0));
 
