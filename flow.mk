@@ -5,6 +5,7 @@
 FLOW_BUILD  ?= build/flow
 FLOW_CONFIG := flow/config.mk
 FLOW_CORES  := 6
+ROUTE_CORES ?= 12
 PLACED_ODB  := $(FLOW_BUILD)/3_3_dpl.odb
 
 # Checks read the legalized database, since global placement may leave
@@ -17,12 +18,29 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(FLOW_CORES) YOSYS_EXE=$(shell command -v yosys) \
          OPENROAD_EXE=$(shell command -v openroad) $(if $(FLOW_RTL),VERILOG_FILES="$(FLOW_RTL)")
 
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+
+# A stage is redone when the content of one of its inputs changes, not
+# its date. Each input has a stamp with its checksum, rewritten only
+# when the checksum differs.
+STAMPS = $(FLOW_BUILD)/stamps
+stamp  = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+
 # RTL as synthesis reads it, unless FLOW_RTL names other sources
 FLOW_RTL_FILES = $(or $(FLOW_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_SDC       = constraints/func.sdc constraints/bahia_cfar.sdc
-STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+STAGE_COMMON   = $(call stamp,flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC))
+LAYOUT_COMMON  = $(STAGE_COMMON) $(call stamp,flow/layout.mk constraints/shift.sdc)
 
-.PHONY: synth floorplan scan pdn spares gpl repair dpl place check-floorplan check-floorplan-bad picture sizing report-paths
+.PHONY: synth floorplan scan pdn spares gpl repair dpl place cts grt route final check-floorplan check-floorplan-bad picture sizing report-paths report-paths-bad clock-report picture-layout views
 
 # --------------------------------------------------------------
 # Synthesis
@@ -30,7 +48,7 @@ STAGE_COMMON   = flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
-$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL_FILES) flow/synth.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+$(FLOW_BUILD)/1_synth.odb: $(call stamp,$(FLOW_RTL_FILES) flow/synth.tcl $(FLOW_CONFIG) $(FLOW_SDC))
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
@@ -43,8 +61,13 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL_FILES) flow/synth.tcl $(FLOW_CONFIG) $(FLO
 # --------------------------------------------------------------
 
 define stage
-$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb flow/$(3).tcl $(STAGE_COMMON) $(4)
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(call stamp,flow/$(3).tcl $(4)) $(STAGE_COMMON)
 	$$(ORFS) run RUN_SCRIPT=flow/$(3).tcl RUN_LOG_NAME_STEM=$(1)
+endef
+
+define layout_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(call stamp,flow/$(3).tcl $(4)) $(LAYOUT_COMMON)
+	$$(ORFS) run RUN_SCRIPT=flow/$(3).tcl RUN_LOG_NAME_STEM=$(1) NUM_CORES=$(5)
 endef
 
 $(eval $(call stage,2_1_floorplan,1_synth,floorplan,))
@@ -54,6 +77,10 @@ $(eval $(call stage,2_4_spares,2_3_pdn,spares,))
 $(eval $(call stage,3_1_gpl,2_4_spares,gpl,flow/stitch.tcl))
 $(eval $(call stage,3_2_repair,3_1_gpl,repair,))
 $(eval $(call stage,3_3_dpl,3_2_repair,dpl,))
+$(eval $(call layout_stage,4_1_cts,3_3_dpl,cts,,$(FLOW_CORES)))
+$(eval $(call layout_stage,5_1_grt,4_1_cts,grt,,$(FLOW_CORES)))
+$(eval $(call layout_stage,5_2_route,5_1_grt,route,,$(ROUTE_CORES)))
+$(eval $(call layout_stage,6_final,5_2_route,final,,$(FLOW_CORES)))
 
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_2_scan.odb
@@ -63,6 +90,10 @@ gpl:       $(FLOW_BUILD)/3_1_gpl.odb
 repair:    $(FLOW_BUILD)/3_2_repair.odb
 dpl:       $(PLACED_ODB)
 place:     dpl
+cts:       $(FLOW_BUILD)/4_1_cts.odb
+grt:       $(FLOW_BUILD)/5_1_grt.odb
+route:     $(FLOW_BUILD)/5_2_route.odb
+final:     $(FLOW_BUILD)/6_final.odb
 
 # --------------------------------------------------------------
 # Checks
@@ -91,7 +122,14 @@ doc/img/placement.png: flow/picture.tcl | $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/picture.tcl
 
+# The routed picture leaves the top-metal grid out so that the signal
+# routing shows
+doc/img/layout.png: flow/picture.tcl | $(FLOW_BUILD)/6_final.odb
+	PICTURE_ODB=$(FLOW_BUILD)/6_final.odb PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 2 flow/picture.tcl
+
 picture: doc/img/placement.png
+picture-layout: doc/img/layout.png
 
 # --------------------------------------------------------------
 # Sizing: cell count at each REF_CELLS value
@@ -115,5 +153,39 @@ sizing:
 
 REPORT_ODB ?= $(PLACED_ODB)
 
+RESERVE_NS ?= 0.6
+
 report-paths: | $(REPORT_ODB)
-	REPORT_ODB=$(REPORT_ODB) $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths
+	REPORT_ODB=$(REPORT_ODB) RESERVE_NS=$(RESERVE_NS) \
+	  $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths
+
+# A reserve of more than a period can't be met, so the report must fail
+report-paths-bad: | $(REPORT_ODB)
+	if REPORT_ODB=$(REPORT_ODB) RESERVE_NS=9.0 \
+	  $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_bad; then \
+	  echo "report-paths-bad: a 9 ns reserve passed"; exit 1; fi
+	grep -q "FLW-0051" $(FLOW_BUILD)/logs/ihp-sg13g2/bahia_cfar/base/report_paths_bad.log
+	@echo "report-paths-bad: the report failed as expected"
+
+# --------------------------------------------------------------
+# Clock tree report
+# --------------------------------------------------------------
+
+CLOCK_ODB ?= $(FLOW_BUILD)/6_final.odb
+
+clock-report: | $(CLOCK_ODB)
+	CLOCK_ODB=$(CLOCK_ODB) $(ORFS) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
+# --------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------
+
+VIEW_DIR := build/views
+
+views: $(FLOW_BUILD)/6_final.odb
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(ORFS) run RUN_SCRIPT=flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.sdc $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/
+	cp constraints/*.sdc $(VIEW_DIR)/

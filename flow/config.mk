@@ -84,7 +84,7 @@ export SPARE_PITCH    = 100
 export SPARE_AREA_PCT = 2
 export SPARE_CELLS    = sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 \
                         sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_inv_1 \
-                        sg13g2_tielo
+                        sg13g2_tielo sg13g2_tielo
 
 # --------------------------------------------------------------
 # Placement and repair
@@ -95,3 +95,6 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.0
 export REPAIR_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone
+
+# Clock tree, routing and final stages
+include $(FLOW_DIR)/layout.mk

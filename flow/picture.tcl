@@ -1,5 +1,5 @@
 # ==============================================================
-# picture.tcl  Placement picture with the lanes highlighted
+# picture.tcl  Layout picture with the lanes highlighted
 # ==============================================================
 
 proc draw_placement {} {
@@ -9,8 +9,16 @@ proc draw_placement {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
+  if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Layers/TopMetal2" visible false
+  } else {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
 
   # One colour per lane, the pass-through in a fifth
   set group 0

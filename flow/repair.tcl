@@ -10,6 +10,23 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -verbose
 
+# scan_en and test_mode are constant under case analysis in every mode,
+# so buffer_ports and the resizer leave their nets alone. Each gets an
+# input buffer at its pin, and the fanout behind it is repaired with the
+# case analysis lifted.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {scan_en test_mode} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {max([$pin_box xMin], [$core xMin])}]]
+  set y [ord::dbu_to_microns [$pin_box yMin]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -location [list $x $y] \
+    -buffer_name ${port}_input -net_name ${port}_buffered
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Both corners stay loaded, and setup is repaired against the slow one,
 # where it is signed off.
 repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \

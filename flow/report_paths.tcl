@@ -4,10 +4,11 @@
 
 source flow/stage.tcl
 load_stage [file tail $::env(REPORT_ODB)]
-estimate_parasitics -placement
+set parasitics [load_parasitics $::env(REPORT_ODB)]
 
 set name [file rootname [file tail $::env(REPORT_ODB)]]
 set report [open $report_dir/${name}_paths.rpt w]
+puts $report "Parasitics: $parasitics\n"
 
 # --------------------------------------------------------------
 # Reserves for the B stepping
@@ -25,13 +26,19 @@ proc worst_slack {patterns} {
   return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
-puts $report "Reserve paths, slow corner, setup slack (ns)"
+# Each B-stepping change adds a gate to one of these paths, so each must
+# keep the reserve in setup slack.
+set reserve $::env(RESERVE_NS)
+set short_reserves 0
+puts $report "Reserve paths, slow corner, setup slack (ns), at least $reserve"
 foreach {label patterns} {
   "masker write data"      {*u_lane.masker_write_data*_reg/D *u_sram.pin_write_data*_reg/D}
   "masker FIFO input"      {*u_lane.masker_word*_reg/D *u_masker_fifo.word*_reg/D *u_masker_fifo.write_pointer*_reg/D *u_masker_fifo.word*u_gate*/GATE}
 } {
   lassign [worst_slack $patterns] slack endpoint
-  puts $report [format "  %-22s %8.3f  %s" $label $slack $endpoint]
+  set verdict [expr {$slack >= $reserve ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr short_reserves }
+  puts $report [format "  %-4s %-22s %8.3f  %s" $verdict $label $slack $endpoint]
 }
 
 # --------------------------------------------------------------
@@ -53,3 +60,6 @@ close $report
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 > $report_dir/${name}_worst_path.rpt
 puts [exec cat $report_dir/${name}_paths.rpt]
+if {$short_reserves} {
+  utl::error FLW 51 "$short_reserves reserve paths below $reserve ns"
+}

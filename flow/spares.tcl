@@ -105,7 +105,10 @@ set core [$block getCoreArea]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set columns [expr {int(ceil([$core dx] / double($pitch)))}]
 set lines [expr {int(ceil([$core dy] / double($pitch)))}]
-set tie_pins {A B A1 A2 B1 A0 S D SCD SCE}
+# The spare flop shifts its own output until the scan stitch puts it on
+# a chain
+set scan_enable [$block findNet scan_en]
+set tie_pins {A B A1 A2 B1 A0 S D}
 set groups 0
 set spare_area 0
 set gates {}
@@ -125,10 +128,12 @@ for {set column 0} {$column < $columns} {incr column} {
     lappend obstacles [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $row_height}]]
 
     set prefix [format "spare_x%02d_y%02d" $column $line]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_outputs {}
+    set tie_loads {}
     set cursor $spot_x
     foreach master $masters {
       set name [regsub {^sg13g2_} [$master getName] {}]
+      if {[$master getName] eq "sg13g2_tielo"} { append name [llength $tie_outputs] }
       set inst [odb::dbInst_create $block $master ${prefix}_$name]
       $inst setOrient $orient
       $inst setLocation $cursor $spot_y
@@ -140,18 +145,37 @@ for {set column 0} {$column < $columns} {incr column} {
         set pin [[$iterm getMTerm] getName]
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         if {[$master getName] eq "sg13g2_tielo" && $pin eq "L_LO"} {
-          $iterm connect $tie_net
+          lappend tie_outputs $iterm
         } elseif {$pin eq "CLK"} {
           $iterm connect $clock_net
         } elseif {$pin eq "RESET_B"} {
           $iterm connect $reset_net
+        } elseif {$pin eq "SCE"} {
+          $iterm connect $scan_enable
+        } elseif {$pin eq "SCD"} {
+          $iterm connect [odb::dbNet_create $block ${prefix}_q]
+          [$inst findITerm Q] connect [$iterm getNet]
         } elseif {[$iterm isInputSignal] && $pin in $tie_pins} {
-          $iterm connect $tie_net
+          lappend tie_loads $iterm
         }
       }
       if {![string match sg13g2_sdf* [$master getName]]} {
         lappend gates ${prefix}_$name
       }
+    }
+
+    # The kit's fanout limit of 8 holds on tie nets too
+    if {[llength $tie_loads] > 8 * [llength $tie_outputs]} {
+      utl::error FLW 32 "[llength $tie_loads] tied inputs need more than [llength $tie_outputs] tie cells"
+    }
+    set number 0
+    foreach output $tie_outputs {
+      set tie_net [odb::dbNet_create $block ${prefix}_tie$number]
+      $output connect $tie_net
+      foreach load [lrange $tie_loads [expr {8 * $number}] [expr {8 * $number + 7}]] {
+        $load connect $tie_net
+      }
+      incr number
     }
     incr groups
   }

@@ -19,19 +19,38 @@ proc load_stage {input} {
   foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
   read_db $flow_build/$input
+  if {[clock_tree_in $input]} { set ::clock_tree_built 1 }
   read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Extracted parasitics where the final stage wrote them, else the
+# placement estimate. Returns which one was used.
+proc load_parasitics {input} {
+  set spef $::flow_build/[file rootname [file tail $input]].spef
+  if {[file exists $spef]} {
+    read_spef $spef
+    return "extracted"
+  }
+  estimate_parasitics -placement
+  return "placement estimate"
+}
+
+# Stages from the clock tree on read the SDC with propagated clocks
+proc clock_tree_in {input} {
+  return [expr {[scan [file tail $input] %d stage] == 1 && $stage >= 4}]
+}
+
 # A pattern that matches nothing only warns in OpenSTA, so the warnings
 # are caught and turned into an error here.
-proc read_constraints {} {
+proc read_constraints {{sdc_file ""}} {
+  if {$sdc_file eq ""} { set sdc_file $::env(SDC_FILE) }
   utl::teeStringBegin
-  read_sdc $::env(SDC_FILE)
+  read_sdc $sdc_file
   set log [utl::teeStringEnd]
   set misses [regexp -all -line {^.*(not found|no valid objects).*$} $log]
   if {$misses} {
-    utl::error FLW 1 "$::env(SDC_FILE): $misses constraint patterns match nothing"
+    utl::error FLW 1 "$sdc_file: $misses constraint patterns match nothing"
   }
 }
 

@@ -14,7 +14,7 @@ set cap_chain $::env(SCAN_CAP_CHAIN)
 set flops [dict create clk_core {} clk_cap {}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* $name]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set clocks [get_property [get_pins $name/CLK] clocks]
   if {[llength $clocks] != 1} {
     utl::error FLW 40 "$name is clocked by [llength $clocks] clocks"
@@ -131,6 +131,7 @@ dict for {chain members} $chains {
   set length 0
   set last_point [centre [lindex $members 0]]
   foreach inst $members {
+    [$inst findITerm SCD] disconnect
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]
     lassign [centre $inst] x y

@@ -39,6 +39,7 @@ set macros {}
 set cells {}
 set spares {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   } elseif {[string match spare_* [$inst getName]]} {
@@ -52,8 +53,9 @@ foreach inst [$block getInsts] {
 # Utilization
 # --------------------------------------------------------------
 
-# 52 +/- 2 points while the cells are unplaced (floorplan), and 50 to 60
-# once placed, since port buffers and repair add area.
+# 52 +/- 2 points while the cells are unplaced (floorplan). Port
+# buffers, repair, the clock trees and hold buffers then add area, so a
+# placed or routed block may reach 65%. Row fill is not counted.
 set area 0.0
 set placed 1
 foreach inst [concat $macros $cells $spares] {
@@ -62,7 +64,7 @@ foreach inst [concat $macros $cells $spares] {
   if {![$inst isPlaced]} { set placed 0 }
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-lassign [expr {$placed ? {50 60} : {50 54}}] low high
+lassign [expr {$placed ? {50 65} : {50 54}}] low high
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% (window %s to %s%%)" $utilization $low $high]
 

@@ -1,0 +1,63 @@
+# ==============================================================
+# cts.tcl  Clock trees, propagated constraints and repair
+# ==============================================================
+
+source flow/stage.tcl
+load_stage 3_3_dpl.odb
+
+# --------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets as well, so a leaf
+# cluster takes at most eight sinks, and the root is buffered along its
+# way across the die.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf                     $::env(CTS_ROOT_BUF) \
+  -buf_list                     $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable \
+  -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
+  -repair_clock_nets
+
+# --------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers,
+# so the SDC is read again once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Setup and hold repair
+# --------------------------------------------------------------
+
+repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 10 -verbose
+
+# Shift paths are held off by case analysis in func mode, so their hold
+# is repaired under the shift constraints and then func is read again.
+read_constraints constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 5 -verbose
+
+read_constraints
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+set cells_legal 1
+finish_stage 4_1_cts
