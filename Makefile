@@ -9,11 +9,14 @@ CONFIG   := signoff/bahia_cfar.toml
 CORES    ?= 8
 SIGNOFF  := signoff run $(CONFIG) -j $(CORES)
 
-.PHONY: all ci bench mutants coverage cases early signoff clean
+.PHONY: all ci ci-scan bench mutants coverage cases early signoff clean
 
 all: ci
 
 include flow.mk
+include xcheck.mk
+include scan_flush.mk
+include gds.mk
 
 # Function
 bench:
@@ -34,11 +37,31 @@ early: $(CHECK_ODB)
 	$(SIGNOFF) --early $(CHECK_ODB) --out build/signoff/early
 
 # Landing checks
-ci: mutants dpl early check-floorplan check-floorplan-bad report-paths
+ci: mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
+    report-paths report-paths-bad ci-scan
 
+# The flush in CI runs on the placed database, where the chains are stitched
+ci-scan: dpl
+	$(MAKE) --no-print-directory scan-flush scan-flush-bad SCAN_ODB=$(PLACED_ODB)
+
+# --------------------------------------------------------------
 # Full sign-off
-signoff:
-	$(SIGNOFF)
+# --------------------------------------------------------------
+
+# Every result is rebuilt to GDS, then the command and the project's own
+# checks run on the final database. Each one runs even when an earlier
+# one fails, and the target fails if any did.
+FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+
+signoff: gds views picture-layout
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory report-paths REPORT_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

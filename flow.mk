@@ -40,7 +40,7 @@ FLOW_SDC       = constraints/func.sdc constraints/bahia_cfar.sdc
 STAGE_COMMON   = $(call stamp,flow/stage.tcl $(FLOW_CONFIG) $(FLOW_SDC))
 LAYOUT_COMMON  = $(STAGE_COMMON) $(call stamp,flow/layout.mk constraints/shift.sdc)
 
-.PHONY: synth floorplan scan pdn spares gpl repair dpl place cts grt route final check-floorplan check-floorplan-bad picture sizing report-paths report-paths-bad clock-report picture-layout views
+.PHONY: synth floorplan scan pdn spares gpl repair dpl place cts grt route antenna eco final check-floorplan check-floorplan-bad picture sizing report-paths report-paths-bad clock-report picture-layout views
 
 # --------------------------------------------------------------
 # Synthesis
@@ -80,7 +80,15 @@ $(eval $(call stage,3_3_dpl,3_2_repair,dpl,))
 $(eval $(call layout_stage,4_1_cts,3_3_dpl,cts,,$(FLOW_CORES)))
 $(eval $(call layout_stage,5_1_grt,4_1_cts,grt,,$(FLOW_CORES)))
 $(eval $(call layout_stage,5_2_route,5_1_grt,route,,$(ROUTE_CORES)))
-$(eval $(call layout_stage,6_final,5_2_route,final,,$(FLOW_CORES)))
+$(eval $(call layout_stage,5_3_antenna,5_2_route,antenna,,$(ROUTE_CORES)))
+$(eval $(call layout_stage,5_4_eco,5_3_antenna,eco,,$(ROUTE_CORES)))
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_antenna.spef
+$(eval $(call layout_stage,6_final,5_4_eco,final,,$(FLOW_CORES)))
+
+# Parasitics of the antenna stage for the ECO, extracted in a session
+# of their own
+$(FLOW_BUILD)/5_3_antenna.spef: $(FLOW_BUILD)/5_3_antenna.odb $(call stamp,flow/extract.tcl)
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_2_scan.odb
@@ -93,6 +101,8 @@ place:     dpl
 cts:       $(FLOW_BUILD)/4_1_cts.odb
 grt:       $(FLOW_BUILD)/5_1_grt.odb
 route:     $(FLOW_BUILD)/5_2_route.odb
+antenna:   $(FLOW_BUILD)/5_3_antenna.odb
+eco:       $(FLOW_BUILD)/5_4_eco.odb
 final:     $(FLOW_BUILD)/6_final.odb
 
 # --------------------------------------------------------------

@@ -237,13 +237,25 @@ result passthrough_x [expr {![llength $misaligned]}] \
 if {[$top_layer getName] ne "Metal5"} {
   lappend layer_faults "MAX_ROUTING_LAYER is [$top_layer getName]"
 }
+# Each path and via of a routed signal net, read from its wire encoding
+set decoder [odb::dbWireDecoder]
+set top_level [$top_layer getRoutingLevel]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
       lappend layer_faults "[$net getName] on [$layer getName]"
       break
     }

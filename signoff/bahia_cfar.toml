@@ -2,8 +2,11 @@
 # bahia_cfar.toml  Sign-off configuration of the flat block
 # ==============================================================
 
-include = "signoff/bahia_cfar.limits.toml"
-design  = "design.json"
+include  = "signoff/bahia_cfar.limits.toml"
+design   = "design.json"
+
+# About 100,000 cells and 180,000 fill cells on a 5 mm2 die
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
