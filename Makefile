@@ -53,7 +53,7 @@ ci-scan: dpl
 # one fails, and the target fails if any did.
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 
-signoff: gds views picture-layout
+signoff: final gds views picture-layout
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \

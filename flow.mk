@@ -109,14 +109,18 @@ final:     $(FLOW_BUILD)/6_final.odb
 # Checks
 # --------------------------------------------------------------
 
-check-floorplan: $(CHECK_ODB)
+# The checks and reports read a database that is already built. They
+# never rebuild it, so that a report can't start a flow run.
+check-floorplan:
+	test -f $(CHECK_ODB)
 	FLOOR_ODB=$(CHECK_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must fail on a database with one bank moved off its row and
 # one cap_out pin moved, and on exactly those checks.
 FLOOR_BAD_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/bahia_cfar/base/check_floorplan_bad.log
 
-check-floorplan-bad: $(CHECK_ODB)
+check-floorplan-bad:
+	test -f $(CHECK_ODB)
 	-FLOOR_ODB=$(CHECK_ODB) FLOOR_EDIT=tests/cases/floorplan/move_macro.tcl \
 	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
 	grep -q "^FAIL macro_rows" $(FLOOR_BAD_LOG)
@@ -128,13 +132,15 @@ check-floorplan-bad: $(CHECK_ODB)
 # Placement picture
 # --------------------------------------------------------------
 
-doc/img/placement.png: flow/picture.tcl | $(PLACED_ODB)
+doc/img/placement.png: flow/picture.tcl
+	test -f $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/picture.tcl
 
 # The routed picture leaves the top-metal grid out so that the signal
 # routing shows
-doc/img/layout.png: flow/picture.tcl | $(FLOW_BUILD)/6_final.odb
+doc/img/layout.png: flow/picture.tcl
+	test -f $(FLOW_BUILD)/6_final.odb
 	PICTURE_ODB=$(FLOW_BUILD)/6_final.odb PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/picture.tcl
 
@@ -165,12 +171,14 @@ REPORT_ODB ?= $(PLACED_ODB)
 
 RESERVE_NS ?= 0.6
 
-report-paths: | $(REPORT_ODB)
+report-paths:
+	test -f $(REPORT_ODB)
 	REPORT_ODB=$(REPORT_ODB) RESERVE_NS=$(RESERVE_NS) \
 	  $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths
 
 # A reserve of more than a period can't be met, so the report must fail
-report-paths-bad: | $(REPORT_ODB)
+report-paths-bad:
+	test -f $(REPORT_ODB)
 	if REPORT_ODB=$(REPORT_ODB) RESERVE_NS=9.0 \
 	  $(ORFS) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_bad; then \
 	  echo "report-paths-bad: a 9 ns reserve passed"; exit 1; fi
@@ -183,7 +191,8 @@ report-paths-bad: | $(REPORT_ODB)
 
 CLOCK_ODB ?= $(FLOW_BUILD)/6_final.odb
 
-clock-report: | $(CLOCK_ODB)
+clock-report:
+	test -f $(CLOCK_ODB)
 	CLOCK_ODB=$(CLOCK_ODB) $(ORFS) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
 # --------------------------------------------------------------
@@ -199,3 +208,6 @@ views: $(FLOW_BUILD)/6_final.odb
 	done
 	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.sdc $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/
 	cp constraints/*.sdc $(VIEW_DIR)/
+
+# The final stage writes these views with its database
+$(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;

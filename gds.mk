@@ -19,7 +19,10 @@ gds: $(GDS_FINAL)
 # Stream and merge
 # --------------------------------------------------------------
 
-$(GDS_MERGED): $(GDS_DEF) flow/stream.py
+# The final stage writes the DEF together with its database
+$(GDS_BUILD)/6_final.def: $(GDS_BUILD)/6_final.odb ;
+
+$(GDS_MERGED): $(GDS_DEF) $(call stamp,flow/stream.py)
 	@mkdir -p $(GDS_BUILD)/logs
 	$(GDS_PYTHON) flow/stream.py --def $< --out $@ --log $(GDS_BUILD)/logs/6_1_merge.log
 
@@ -27,7 +30,7 @@ $(GDS_MERGED): $(GDS_DEF) flow/stream.py
 # Density fill
 # --------------------------------------------------------------
 
-$(GDS_FINAL): $(GDS_MERGED) flow/fill.py
+$(GDS_FINAL): $(GDS_MERGED) $(call stamp,flow/fill.py)
 	@mkdir -p $(GDS_BUILD)/reports
 	$(GDS_PYTHON) flow/fill.py --gds $< --out $@ --report $(GDS_BUILD)/reports/6_2_fill.rpt
 
