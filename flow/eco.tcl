@@ -18,11 +18,11 @@ set_global_routing_layer_adjustment Metal3        $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 
 # --------------------------------------------------------------
-# Hold buffers
+# Repairs
 # --------------------------------------------------------------
 
-# Placed cells are locked, so that only the new buffers move when they
-# are legalized
+# Placed cells are locked, so that only new cells move when they are
+# legalized
 remove_fillers
 set existing {}
 set locked {}
@@ -34,13 +34,48 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Shift paths are repaired under the shift constraints, as at the clock
-# tree stage
 global_route -start_incremental
+
+# Loads that routing made longer than placement foresaw
+repair_design -verbose
+repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Hold in func mode, then shift paths under the shift constraints
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints constraints/shift.sdc
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-read_constraints
+
+# The resizer leaves removal alone and gives up on a few hold endpoints
+# (RSZ-0064). Each endpoint below 20 ps of hold or removal slack in any
+# mode gets a delay cell at its pin, unless its setup slack is under 1 ns.
+# The resets are timed in the test modes only.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cells 0
+foreach sdc_file {constraints/shift.sdc constraints/capture.sdc constraints/func.sdc} {
+  # Reading an SDC adds to the exceptions already read, and func mode's
+  # reset exceptions would hide removal in the test modes
+  unset_path_exceptions -from [get_ports {rst_core_n rst_cap_n}]
+  read_constraints $sdc_file
+  # Endpoints are collected first, since an edit invalidates the paths
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0.02 \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] >= 1.0} { lappend endpoints [get_full_name $pin] }
+  }
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_delay_$delay_cells -net_name eco_delay_net_$delay_cells
+    incr delay_cells
+  }
+}
+puts "eco: $delay_cells delay cells at hold and removal endpoints"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

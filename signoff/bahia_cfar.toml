@@ -8,10 +8,14 @@ design   = "design.json"
 # About 100,000 cells and 180,000 fill cells on a 5 mm2 die
 patience = 4
 
+# Flow build folder, which another run can name with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # Kit macros
 [[macro]]
