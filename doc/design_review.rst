@@ -58,7 +58,7 @@ than 31 bins apart, so the first pass never writes the second target's
 bin, and no pass reads a residual below the threshold. A count over all
 eleven bench runs found no skip in 579 target reads. The skip stays in
 the masker as a guard, and its mutant is listed as a survivor in
-tb/pending.
+signoff/pending.
 
 2. Second review
 ================

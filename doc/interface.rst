@@ -232,7 +232,8 @@ are given below.
    =============  =======  ===========  ==========================================================
 
 ``m_axis_tlast`` is high on every end-of-shot word and every reply, and
-low on detections. Bit 15 of the end-of-shot word is reserved and reads
+low on detections and whenever ``m_axis_tvalid`` is low, from reset on.
+Bit 15 of the end-of-shot word is reserved and reads
 0.
 
 The amplitude of a pass-0 detection is the bin's input value. The

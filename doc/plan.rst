@@ -24,7 +24,7 @@ bus of the capture block passes through the die on its own clock.
 The block is one flat level, ``bahia_cfar``, in IHP SG13G2, with about
 33,000 standard cells and nine SRAM macros. The A stepping tapes out
 first. The B stepping is a metal-only change of A that uses spare cells
-which A already contains (section 10).
+which A already contains (section 11).
 
 What is seen at the ports, the word formats, the command set and the
 exact detection arithmetic are given in the Bahia-CFAR interface
@@ -97,7 +97,7 @@ says. The egress merges the four lanes and the reply FIFO in round
 robin. Lanes whose word belongs to a shot that has ended go first.
 
 The units are listed below with their estimates. The measured figures
-are in section 9.
+are in section 10.
 
 .. table:: Units
 
@@ -247,9 +247,9 @@ repair, and about 0.03 mm2 of spare cells, so a core of about 3.32 mm2,
 or 2,575 x 1,288 um. The first synthesis replaced the estimate. The
 floorplan stage takes the synthesized cell area, adds the growth of scan
 replacement and the spare groups, and sizes the core at 52% with the
-macros. At ``REF_CELLS`` = 6 this gives a core of 3,081.12 x 1,542.24 um
-inside a die of 3,121.44 x 1,587.60 um (section 9). The outline is
-frozen with the RTL.
+macros. At ``REF_CELLS`` = 6 this gives a core of 3,084.48 x 1,542.24 um
+inside a die of 3,124.80 x 1,587.60 um (4,960,932 um2, section 10). The
+outline is frozen with the RTL (section 12).
 
 6.2 Macros
 ----------
@@ -307,9 +307,11 @@ Spare groups stand on a 100 um grid over the standard-cell area, moved
 off the macros and halos, so every placed cell lies within 100 um
 (Manhattan distance) of a group. Each group holds a scan flop on a
 clk_core leaf and on a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21,
-MUX2 and an inverter, with inputs tied. The cells of one group take
-134.3 um2 and its tie cell 7.3 um2. The spare area must be at least 2%
-of the standard-cell area.
+MUX2 and an inverter, with inputs tied. The gates' 15 inputs and the
+flop's data input share two tie-low cells, eight loads each, because
+the kit's Liberty limits every output to a fanout of 8. The cells of one
+group take 134.3 um2 and its two tie cells 14.5 um2. The spare area must
+be at least 2% of the standard-cell area.
 
 8.2 Scan
 --------
@@ -319,46 +321,98 @@ chains 0 to 6 the clk_core flops, balanced by location after placement.
 The spare flops are on the chains. No chain ends on a synchronizer's
 first stage. Shift runs at 25 MHz.
 
-9. Measured figures
-===================
+``scan_en`` and ``test_mode`` are held constant by case analysis in
+every mode, so the flow buffers them by hand. Each gets an input buffer
+at its pin and a fanout tree behind it, built with the case analysis
+lifted. ``scan_en`` reaches about 17,000 pins.
 
-The figures below were measured on the trial netlist, and each names
-its run in the runs table. Timing is at detailed placement with ideal
-clocks and placement parasitics, at the slow corner for setup and the
-fast corner for hold.
+9. Clock trees and routing
+==========================
 
-.. table:: Measured figures of the trial netlist
+9.1 Clock trees
+---------------
 
-   ==================================  ======================  =========================  =========
-   Figure                              Plan                    Measured                   Run
-   ==================================  ======================  =========================  =========
-   ``REF_CELLS``                       8                       6                          sizing-r6
-   Logic cells at synthesis            about 33,000            72,421                     place-7
-   Flip-flops                          \-                      16,065                     place-7
-   Cell area at synthesis, no buffers  \-                      1.309 mm2                  place-7
-   Macro area                          0.736 mm2               0.736 mm2                  place-7
-   Core                                2,575 x 1,288 um        3,081.12 x 1,542.24 um     place-7
-   Die                                 \-                      3,121.44 x 1,587.60 um     place-7
-   Die area                            \-                      4.956 mm2                  place-7
-   Utilization, placed                 52%                     52.9%                      place-7
-   Spare groups and area               about 2.9%              496 groups, 3.94%          place-7
-   Shot period                         520 cycles at R = 6     520 cycles                 workload
-   Shot latency                        at most 1,000 cycles    470 cycles                 workload
-   clk_core setup WNS                  at least -0.42 ns       +1.021 ns                  place-7
-   clk_cap setup WNS                   at least -0.5 ns        +2.545 ns                  place-7
-   Reset recovery WNS                  \-                      +2.042 ns                  place-7
-   Hold WNS, fast corner               reported only           -0.158 ns                  place-7
-   Masker write data reserve           at least 0.6 ns         3.498 ns                   place-7
-   Masker FIFO input reserve           at least 0.6 ns         4.100 ns                   place-7
-   ==================================  ======================  =========================  =========
+Each clock has its own tree from its pin on the west edge. The kit's
+Liberty limits every output to a fanout of 8, clock nets included, so a
+leaf cluster holds at most eight sinks within 60 um, and the trunk is
+buffered every 100 um with sg13g2_buf_4 to sg13g2_buf_16. The clock
+gates are sinks of the tree and drive trees of their own. The SRAM
+clock pins are balanced against the registers with delay buffers.
+
+Port budgets count from the mean clock arrival at the registers. Once
+the tree is built, the SDC is read again with propagated clocks, and
+every input and output delay then refers to that mean. Setup is
+repaired at the slow corner. Hold is repaired at the fast corner, first
+in func mode and then in shift mode, where the paths from one flop's
+output to the next flop's scan input are timed, and again on
+global-route parasitics.
+
+9.2 Routing
+-----------
+
+Signals are routed on Metal2 to Metal5, with Metal1 for pin access
+alone. The global router holds back 65% of Metal2, 50% of Metal3 and
+15% of Metal4 and Metal5, which keeps the lower layers free for pin
+access. Antennas are repaired after global routing, by layer jumpers
+first and sg13g2_antennanp diodes where a jumper does not suffice, at a
+ratio margin of 30%. The rows are filled with plain fill cells before
+detailed routing, since the kit's decap cells break rule M1.b. Density
+fill for Activ, GatPoly, Metal1 to Metal5 and both top metals is added
+to the GDS in the block's top cell.
+
+9.3 Flat timing
+---------------
+
+The block is a single flat level with no hardened partition, so a flat
+timing run across a hierarchy does not apply. Sign-off times the whole
+block, macros by their Liberty, in every mode and corner.
+
+10. Measured figures
+====================
+
+The figures below were measured on the frozen RTL in run route-1, and
+each names its source. Timing of the routed block comes from the
+sign-off timing run on route-2 (route-1 with the ECO stage of the
+current flow), with extracted parasitics at every corner. The runs are
+recorded in runs/route-1.rst.
+
+.. table:: Measured figures of route-1
+
+   ==================================  ======================  ==========================  ==================
+   Figure                              Plan                    Measured                    Source
+   ==================================  ======================  ==========================  ==================
+   ``REF_CELLS``                       8                       6                           sizing-r6
+   Logic cells at synthesis            about 33,000            72,558                      route-1 synthesis
+   Flip-flops                          \-                      16,065                      route-1 synthesis
+   Cell area at synthesis, no buffers  \-                      1.310 mm2                   route-1 synthesis
+   Macro area                          0.736 mm2               0.736 mm2                   route-1
+   Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      route-1
+   Die                                 \-                      3,124.80 x 1,587.60 um      route-1
+   Utilization at floorplan            52%                     51.9%                       route-1
+   Utilization routed, no row fill     \-                      60.3%                       route-1
+   Spare groups and area               about 2.9%              496 groups, 3.45%           route-1
+   Shot period                         520 cycles at R = 6     520 cycles                  workload
+   Shot latency                        at most 1,000 cycles    470 cycles                  workload
+   clk_core setup WNS                  met                     -0.2 ps, one endpoint       route-2 sign-off
+   clk_cap setup WNS                   met                     met                         route-2 sign-off
+   Hold and removal WNS                met                     +0.025 ns                   route-2 sign-off
+   Clock insertion, clk_core           \-                      3.69 ns slow, 1.52 ns fast  route-1
+   Port register spread, clk_core      \-                      0.160 ns                    route-1
+   Masker write data reserve           at least 0.6 ns         4.003 ns                    route-1
+   Masker FIFO input reserve           at least 0.6 ns         3.882 ns                    route-1
+   Static IR drop, VSS                 at most 3%              0.14%                       signoff-1
+   ==================================  ======================  ==========================  ==================
 
 The cell count is 2.2 times the plan's figure at every legal value of
 ``REF_CELLS``, so the value nearest the plan was kept and the outline
 grew with the measured area. The lanes' window engines and maskers,
 with the register stages that placed timing called for, make up most
 of it. The shot period and latency come from the bench's workload run.
+The reserves and the clock figures are from the project's path and
+clock reports on the final database, with the flow's nominal
+extraction.
 
-10. B stepping
+11. B stepping
 ==============
 
 The B stepping makes two changes, and A is built to take both with
@@ -376,3 +430,29 @@ bit of the detection word.
 Only spare and existing cells are rewired in B. None is added, moved or
 resized, the clock tree is untouched, and nothing below Metal1 changes.
 Each change is proved equivalent to the patched RTL.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at the commit that declares this section, with
+``REF_CELLS`` = 6. Synthesis of the frozen RTL gives 72,558 logic cells
+(no buffers or ties) and 16,065 flip-flops in 1,310,168 um2 of standard
+cells, with 736,100 um2 of macros. At 52% utilization and a 2:1 aspect
+ratio this sets the outline below, measured in run route-1.
+
+.. table:: Frozen outline
+
+   ==================  =======================
+   Figure              Value
+   ==================  =======================
+   Die                 3,124.80 x 1,587.60 um
+   die_area_um2        4,960,932
+   Core                3,084.48 x 1,542.24 um
+   Core area           4,757,008 um2
+   ==================  =======================
+
+From here on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the change cites it. The last change
+before the freeze qualifies ``m_axis_tlast`` with ``m_axis_tvalid``,
+because the four-state reset simulation found ``m_axis_tlast`` unknown
+from reset to the first egress word.

@@ -15,3 +15,9 @@ place-5,2026-12-23,a32a20f,3_3_dpl,-0.494,-3.819,2.830,-0.171,0.0991,not routed,
 place-5td,2026-12-23,a32a20f,3_3_dpl,0.913,0.000,2.414,-0.170,0.0989,not routed,1782396,53.0,netlist of place-5 with timing-driven global placement; recovery +1.563 ns; routing overflow estimate 2.67 (place-5.rst)
 place-6,2026-12-23,f506bec,3_3_dpl,-0.125,-0.283,2.830,-0.172,0.0987,not routed,1785769,53.1,egress round robin by masks; recovery -0.037 ns (place-5.rst)
 place-7,2026-12-23,c368342,3_3_dpl,1.021,0.000,2.545,-0.158,0.0993,not routed,1779366,52.9,timing-driven global placement with the egress masks; recovery +2.042 ns; reserves 3.498 and 4.100 ns (place-7.rst)
+route-1-cts,2026-12-24,1986c65,4_1_cts,0.359,0.000,2.031,0.030,,,2116743,60.0,clock trees with leaf clusters of 8; hold repaired in func and shift mode; placement parasitics (route-1.rst)
+route-1-grt,2026-12-24,1986c65,5_1_grt,0.299,0.000,2.258,0.013,0,,2121271,60.1,two full global routes around repair; antennas by jumpers and 6 diodes (route-1.rst)
+route-1-drt,2026-12-24,1986c65,5_2_route,,,,,0,0,,,detailed route 25 min on 12 threads; 25 antenna nets left; no parasitics loaded (route-1.rst)
+route-1-antenna,2026-12-24,1986c65,5_3_antenna,,,,,0,0,,,39 diodes; 3 antenna nets left (route-1.rst)
+route-1,2026-12-24,1986c65,6_final,0.428,0.000,2.396,-0.031,0,0,2132496,60.3,hold ECO with 1060 nets routed again and one antenna round; nominal extraction; full sign-off run signoff-1 (route-1.rst)
+route-2,2026-12-24,daff2a3,6_final,0.427,0.000,2.396,0.049,0,0,2130900,,ECO of daff2a3 on route-1's antenna database: 567 hold buffers and 5 delay cells; sign-off hold +0.025 ns and setup -0.2 ps; 1 open (route-1.rst)

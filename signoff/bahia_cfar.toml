@@ -17,6 +17,11 @@ synth = "$build/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
 
+# The extra rules take over an hour a part on this die, and a release of
+# over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
+
 # Kit macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
