@@ -97,14 +97,25 @@ parts of the extra rules reported no error.
 decks-1 runs the checks that signoff-1 did not reach, on the same
 database, with ``--only lock,drc,lvs,routing,antenna,ir,power,levels,
 goals,rebuilt,faults`` and the extra DRC rules off, as at a release of
-over 10,000 cells. Its results at the time of this record:
+over 10,000 cells. It took 19 minutes.
 
 .. code-block:: text
 
-   PASS lock antenna power
+   PASS lock antenna power (109.9 mW) ir (0.14%, 1.7 mV, worst rail)
    FAIL routing  opens: u_passthrough.stage1_data[9] (ANTENNA_172/A on
                  Metal1 at 961.465 51.015 um does not reach the net)
-   drc, lvs, ir, levels, goals and faults had not reported
+   FAIL lvs      10 of 11: the same net in 2 pieces, the smaller with
+                 ANTENNA_172/A
+   FAIL drc      3 of 9: M2.j, M3.j, M4.j, M2Fil.h (16), M3Fil.h (12),
+                 M4Fil.h (3); every main rule clean
+   ERROR goals   the bench figures are not measured with --only decks
+   N/A  levels faults rebuilt
+
+The GDS of route-1 was filled by an earlier draft of flow/fill.py. The
+committed flow/fill.py, run on route-1's DEF during development, gave
+Metal2 41.2%, Metal3 42.8% and Metal4 47.4% and no density marker from
+the kit's density deck. The sign-off drc has not yet been run on a GDS
+filled by it, so the density rows stay in signoff/pending.
 
 The removal misses are real in the test modes only. There the resets
 come straight from the pins, and the first synchronizer stage of each

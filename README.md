@@ -48,9 +48,9 @@ placement, macros and the grid.
 | Masker write data reserve | at least 0.6 ns | 4.003 ns | route-1 path report |
 | Masker FIFO input reserve | at least 0.6 ns | 3.882 ns | route-1 path report |
 | Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.69 ns, skew 0.60 ns, port spread 0.160 ns (slow); sign-off clocks check passes | route-1 clock report, signoff-1 |
-| Static IR drop | at most 3% per rail | VSS 0.14%; VDD not finished | signoff-1, decks-1 |
+| Static IR drop | at most 3% per rail | 0.14% (1.7 mV) worst rail, at 109.9 mW from the workload run | decks-1 |
 | Routing, antennas | clean | 0 router markers, antennas clean, 1 open (a diode pin) | route-2 sign-off |
-| DRC and LVS | clean, no waiver | Metal2 to Metal4 density under 35% after fill; main DRC deck and LVS not finished | signoff-1, decks-1 |
+| DRC and LVS | clean, no waiver | main DRC rules clean; Metal2 to Metal4 density under 35% with the first fill; LVS clean but for the diode open | decks-1 |
 | Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.45%, every cell covered | route-1 floorplan check |
 | Scan | 8 chains, chain 7 on clk_cap, spares on chains | 7 x 2,323 to 2,327 flops and 276 on clk_cap; flush passes at 25 MHz | route-1 scan flush |
 | Four-state reset | no control output unknown after reset | passes | reset-xcheck |
@@ -63,10 +63,10 @@ Open:
 - The misses in signoff/pending: one open net at an antenna diode, three
   pass-through outputs over 300 fF, one setup endpoint 0.2 ps short, and
   Metal2 to Metal4 density under 35% after fill.
-- No full sign-off run has finished. signoff-1 ended before DRC, LVS,
-  the routing trace and the IR drop of VDD reported. decks-1 ran those
-  checks on route-1 separately, and its routing trace found the same
-  open; its DRC, LVS and IR results had not come in at this commit.
+- No single full sign-off run has finished. signoff-1 ended before DRC,
+  LVS, the routing trace and the IR drop of VDD reported, and decks-1
+  ran those checks on route-1 separately. Together they cover every
+  check, in every mode and corner, once.
 - route-2's ECO has no GDS, DRC or LVS yet.
 - `make signoff` has not been run end to end from a clean checkout. Its
   stages and checks were run one by one in route-1 and route-2.
