@@ -80,10 +80,10 @@ $(eval $(call stage,3_3_dpl,3_2_repair,dpl,))
 $(eval $(call layout_stage,4_1_cts,3_3_dpl,cts,,$(FLOW_CORES)))
 $(eval $(call layout_stage,5_1_grt,4_1_cts,grt,,$(FLOW_CORES)))
 $(eval $(call layout_stage,5_2_route,5_1_grt,route,,$(ROUTE_CORES)))
-$(eval $(call layout_stage,5_3_antenna,5_2_route,antenna,,$(ROUTE_CORES)))
-$(eval $(call layout_stage,5_4_eco,5_3_antenna,eco,,$(ROUTE_CORES)))
+$(eval $(call layout_stage,5_3_antenna,5_2_route,antenna,flow/reroute.tcl,$(ROUTE_CORES)))
+$(eval $(call layout_stage,5_4_eco,5_3_antenna,eco,flow/reroute.tcl flow/rc_corners.tcl,$(ROUTE_CORES)))
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_antenna.spef
-$(eval $(call layout_stage,6_final,5_4_eco,final,,$(FLOW_CORES)))
+$(eval $(call layout_stage,6_final,5_4_eco,final,flow/rc_corners.tcl,$(FLOW_CORES)))
 
 # Parasitics of the antenna stage for the ECO, extracted in a session
 # of their own
@@ -201,7 +201,7 @@ clock-report:
 
 VIEW_DIR := build/views
 
-views: $(FLOW_BUILD)/6_final.odb
+views: $(FLOW_BUILD)/6_final.odb flow/rc_corners.tcl
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(ORFS) run RUN_SCRIPT=flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \

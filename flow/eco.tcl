@@ -3,13 +3,14 @@
 # ==============================================================
 
 source flow/stage.tcl
+source flow/reroute.tcl
+source flow/rc_corners.tcl
 load_stage 5_3_antenna.odb
 set cells_legal 1
-set block [ord::get_db_block]
 
 # Parasitics extracted from this database in a session of its own,
 # since extraction drops the router's patches from the database
-read_spef $flow_build/5_3_antenna.spef
+read_corner_parasitics $flow_build/5_3_antenna.spef
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -21,25 +22,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 # Repairs
 # --------------------------------------------------------------
 
-# Placed cells are locked, so that only new cells move when they are
-# legalized
 remove_fillers
-set existing {}
-set locked {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
 global_route -start_incremental
+set cells [lock_placed_cells]
 
-# Loads that routing made longer than placement foresaw
-repair_design -verbose
-repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Loads that routing made longer than placement foresaw. Loads keep 5%
+# and setup 20 ps from the limits, for the nets and cells that the
+# repairs add after extraction.
+repair_design -cap_margin 5 -slew_margin 5 -verbose
+repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) -setup_margin 0.02 -verbose
 
 # Hold in func mode, then shift paths under the shift constraints
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -77,25 +68,10 @@ foreach sdc_file {constraints/shift.sdc constraints/capture.sdc constraints/func
 puts "eco: $delay_cells delay cells at hold and removal endpoints"
 
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of the new buffers lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+unlock_cells $cells
+set nets [destroy_new_cell_wires $cells]
 global_route -end_incremental
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $nets nets routed again"
 
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
@@ -105,14 +81,7 @@ check_placement -verbose
 # Detailed route of the changed nets
 # --------------------------------------------------------------
 
-detailed_route \
-  -droute_end_iter      $::env(ROUTE_END_ITER) \
-  -output_drc           $report_dir/5_4_eco_drc.rpt \
-  -verbose 1
-
-set drc_report [open $report_dir/5_4_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
-close $drc_report
+set markers [route_changes $report_dir/5_4_eco_drc.rpt]
 
 # --------------------------------------------------------------
 # Antenna rounds
@@ -124,23 +93,12 @@ set rounds 0
 check_antennas -report_file $report_dir/5_4_antennas.rpt
 while {[ant::antenna_violation_count] && $rounds < 3} {
   incr rounds
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_placement
-  filler_placement $::env(ROW_FILL_CELLS)
-  global_connect
-  detailed_route \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -output_drc      $report_dir/5_4_eco_drc.rpt \
-    -verbose 1
-  set drc_report [open $report_dir/5_4_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
-  close $drc_report
+  set markers [antenna_round $report_dir/5_4_eco_drc.rpt]
   check_antennas -report_file $report_dir/5_4_antennas.rpt
 }
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
 set stage_notes [list "router markers" $markers "antenna nets" $antennas \
-  "antenna rounds" $rounds "nets routed again" [dict size $touched]]
+  "antenna rounds" $rounds "nets routed again" $nets]
 finish_stage 5_4_eco

@@ -3,6 +3,7 @@
 # ==============================================================
 
 source flow/stage.tcl
+source flow/rc_corners.tcl
 load_stage 5_4_eco.odb
 set cells_legal 1
 
@@ -35,7 +36,7 @@ write_sdc     $flow_build/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_build/6_final.spef
-read_spef  $flow_build/6_final.spef
+read_corner_parasitics $flow_build/6_final.spef
 
 set stage_notes [list "antenna nets" $antennas]
 report_stage 6_final

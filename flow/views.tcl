@@ -16,7 +16,8 @@ read_db $flow_build/6_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $flow_build/6_final.spef
+source flow/rc_corners.tcl
+read_spef [corner_spef $flow_build/6_final.spef $corner]
 
 write_timing_model -library_name bahia_cfar_$corner $view_dir/bahia_cfar_$corner.lib
 
