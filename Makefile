@@ -38,7 +38,7 @@ early: $(CHECK_ODB)
 
 # Landing checks
 ci: mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
-    report-paths report-paths-bad ci-scan
+    report-paths report-paths-bad ci-scan gds-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
@@ -55,7 +55,7 @@ FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 
 signoff: final gds views picture-layout
 	@status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \

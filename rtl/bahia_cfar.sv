@@ -205,11 +205,14 @@ module bahia_cfar #(
   logic [3:0]       lane_word_valid;
   logic [3:0][28:0] lane_word_data;
   logic [3:0]       lane_word_old;
+  logic [3:0][1:0]  lane_shot_closed;
   logic [3:0]       lane_word_ready;
 
   logic [3:0]       egress_word_valid;
   logic [3:0][28:0] egress_word_data;
   logic [3:0]       egress_word_old;
+  logic [3:0]       slice_word_old;
+  logic [3:0][1:0]  egress_shot_closed;
   logic [3:0]       egress_word_ready;
 
   for (genvar n = 0; n < 4; n++) begin : crossing
@@ -337,9 +340,22 @@ module bahia_cfar #(
       .in_data   ({lane_word_old[n], lane_word_data[n]}),
       .in_ready  (lane_word_ready[n]),
       .out_valid (egress_word_valid[n]),
-      .out_data  ({egress_word_old[n], egress_word_data[n]}),
+      .out_data  ({slice_word_old[n], egress_word_data[n]}),
       .out_ready (egress_word_ready[n])
     );
+
+    // A pass-0 word that entered the slice before its shot's last beat
+    // becomes old while it waits there, so the lane's closed shots are
+    // registered beside the slice. Bit 25 is the word's shot parity.
+    always_ff @(posedge clk_core or negedge lane_reset_n[n]) begin
+      if (!lane_reset_n[n]) begin
+        egress_shot_closed[n] <= '0;
+      end else begin
+        egress_shot_closed[n] <= lane_shot_closed[n];
+      end
+    end
+
+    assign egress_word_old[n] = slice_word_old[n] || egress_shot_closed[n][egress_word_data[n][25]];
   end
 
   // ============================================================
@@ -373,6 +389,7 @@ module bahia_cfar #(
       .word_valid        (lane_word_valid[n]),
       .word_data         (lane_word_data[n]),
       .word_old          (lane_word_old[n]),
+      .shot_closed       (lane_shot_closed[n]),
       .word_ready        (lane_word_ready[n])
     );
   end

@@ -40,6 +40,7 @@ module cfar_lane #(
   output logic        word_valid,
   output logic [28:0] word_data,
   output logic        word_old,
+  output logic [1:0]  shot_closed,
   input  logic        word_ready
 );
 
@@ -459,6 +460,7 @@ module cfar_lane #(
   assign word_valid = use_masker || !detector_empty;
   assign word_data  = use_masker ? masker_head : {3'b000, detector_head};
   assign word_old   = use_masker || context_closed[detector_head[25]];
+  assign shot_closed = context_closed;
   assign word_taken = word_valid && word_ready;
 
   assign masker_pop   = word_taken && use_masker;

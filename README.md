@@ -92,6 +92,8 @@ Open:
 - the path report with the B-stepping reserves, and its failing case
 - the scan flush of every chain on the placed netlist, and the same
   flush with one chain cut, which must fail
+- the GDS stream of a small DEF with a LEF via, and of one with a via
+  that no LEF defines, which must fail (`make gds-bad`)
 
 .ci/run calls it on a clean clone with an empty HOME.
 
