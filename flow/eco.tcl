@@ -12,11 +12,7 @@ set cells_legal 1
 # since extraction drops the router's patches from the database
 read_corner_parasitics $flow_build/5_3_antenna.spef
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2        $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3        $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+routing_layers
 
 # --------------------------------------------------------------
 # Repairs

@@ -41,6 +41,16 @@ proc destroy_new_cell_wires {cells} {
   return [dict size $touched]
 }
 
+# Both routers keep to the flow's layers, since global routing
+# otherwise also takes Metal1
+proc routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2        $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3        $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+}
+
 proc count_markers {drc_file} {
   set report [open $drc_file]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
@@ -50,8 +60,7 @@ proc count_markers {drc_file} {
 
 # Detailed route, returning the number of markers left
 proc route_changes {drc_file} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  routing_layers
   detailed_route \
     -droute_end_iter $::env(ROUTE_END_ITER) \
     -output_drc      $drc_file \
@@ -64,9 +73,7 @@ proc route_changes {drc_file} {
 # and only one iteration is possible on detailed routes. Returns the
 # router markers left.
 proc antenna_round {drc_file} {
-  set_global_routing_layer_adjustment Metal2        $::env(GRT_ADJUST_METAL2)
-  set_global_routing_layer_adjustment Metal3        $::env(GRT_ADJUST_METAL3)
-  set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+  routing_layers
   remove_fillers
   global_route -start_incremental
   set cells [lock_placed_cells]
