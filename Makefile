@@ -9,7 +9,7 @@ CONFIG   := signoff/bahia_cfar.toml
 CORES    ?= 8
 SIGNOFF  := signoff run $(CONFIG) -j $(CORES)
 
-.PHONY: all ci ci-scan bench mutants coverage cases early signoff clean
+.PHONY: all ci ci-scan bench bench-bad mutants coverage cases early signoff clean
 
 all: ci
 
@@ -21,6 +21,23 @@ include gds.mk
 # Function
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# Each injected fault must fail the run that looks for it, and the same
+# runs pass without it
+BENCH_BIN    := build/signoff/bench/bench/obj/bench
+BENCH_FAULTS := order:shot_number stalls:credits workload:ready_flush replies:ready_copy \
+                order:ready_end workload:ready_stall order:order_lane order:order_closed
+
+bench-bad: bench
+	@mkdir -p build/bench_bad
+	@for case in $(BENCH_FAULTS); do \
+	  test=$${case%%:*}; fault=$${case##*:}; \
+	  log=build/bench_bad/$$test.$$fault.log; \
+	  $(BENCH_BIN) +test=$$test +inject=$$fault +period_ns=8.333 > $$log 2>&1; \
+	  grep -q "^fault injected: $$fault$$" $$log || { echo "bench-bad: $$fault was not injected"; exit 1; }; \
+	  grep -q "^BENCH FAIL" $$log || { echo "bench-bad: $$test passed with $$fault"; exit 1; }; \
+	  echo "bench-bad: $$test failed with $$fault, as expected"; \
+	done
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
@@ -37,7 +54,7 @@ early: $(CHECK_ODB)
 	$(SIGNOFF) --early $(CHECK_ODB) --out build/signoff/early
 
 # Landing checks
-ci: mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
+ci: bench-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched

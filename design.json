@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=passthrough",
       "+test=replies",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -200,9 +200,15 @@ whose last beat follows it in the stream.
 4.5 Ready
 ---------
 
-``s_axis_tready`` is low in these cases:
+``s_axis_tready`` is the ready of a two-beat register slice at the
+input, which keeps the port free of paths through the command decode
+and the credits. The ingress takes a beat from that slice only outside
+the cases below. The port can therefore accept up to two beats after a
+case begins, which wait in the slice, and its ready is low while the
+slice is full. The cases are:
 
-- during reset and for three cycles after it (section 3)
+- during reset and for three cycles after it (section 3), when the
+  port's ready is low as well
 - for a shot-data beat, while any lane has no detector-FIFO credit
   (section 7.3)
 - for ``R`` + 2 flush steps after each shot's last beat, each of which
@@ -339,9 +345,11 @@ The order of words between channels is free. Replies leave in command
 order. The egress first serves, in round robin, the lanes whose next
 word belongs to a shot whose last beat has been accepted. When no lane
 has such a word, it serves the other lane words and the replies in
-round robin. This keeps the older shot's words ahead of replies and of
-newer shots, so that a shot's latency bound holds under a stream of
-reads.
+round robin. This keeps an older shot's word that is next in its lane
+ahead of replies and of newer shots, so that a shot's latency bound
+holds under a stream of reads. A lane whose next word is a newer shot's
+pass-0 detection (section 7.1) sends it in the second round robin,
+ahead of the older shot's words behind it.
 
 7.3 Credits
 -----------
