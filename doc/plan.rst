@@ -360,7 +360,24 @@ detailed routing, since the kit's decap cells break rule M1.b. Density
 fill for Activ, GatPoly, Metal1 to Metal5 and both top metals is added
 to the GDS in the block's top cell.
 
-9.3 Flat timing
+Nets that detailed routing leaves over the antenna ratio get diodes
+alone, in up to three rounds, since jumpers would cut wires that the
+detailed router drew. In each round, and in the ECO stage, every routed
+cell is locked while the new cells are legalized, and the nets of the
+new cells lose their wires and are routed again from incremental global
+routes, so that the router reaches every new pin.
+
+9.3 Parasitic corners
+---------------------
+
+The kit's extraction rules give nominal RC. Sign-off times the slow
+corner with 12% more wire capacitance and the fast corner with 12%
+less, and the ECO and final stages read their extracted SPEF in the
+same way, by a copy whose capacitance unit carries the factor. The ECO
+stage repairs loads with 5% margin on capacitance and slew and setup
+with 20 ps, for the nets and cells that it adds after extraction.
+
+9.4 Flat timing
 ---------------
 
 The block is a single flat level with no hardened partition, so a flat
@@ -456,3 +473,16 @@ finding or a failing test, and the change cites it. The last change
 before the freeze qualifies ``m_axis_tlast`` with ``m_axis_tvalid``,
 because the four-state reset simulation found ``m_axis_tlast`` unknown
 from reset to the first egress word.
+
+Changes since the freeze:
+
+.. table:: RTL changes after the freeze
+
+   ========================================  ==============================================  ==========================================
+   Change                                    Reason                                          Effect at synthesis
+   ========================================  ==============================================  ==========================================
+   A pass-0 word waiting in a lane's output  Bench run ``order`` failed at core cycle         72,740 logic cells, 16,073 flip-flops,
+   slice turns old when its shot ends; the   39,546: a reply left while all four lanes held  1,313,101 um2 (route-3); the outline is
+   lane's closed-shot flags are registered   pass-0 words of a shot whose last beat had      unchanged
+   beside the slice                          been accepted (interface specification 7.2)
+   ========================================  ==============================================  ==========================================
