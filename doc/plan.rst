@@ -387,37 +387,39 @@ block, macros by their Liberty, in every mode and corner.
 10. Measured figures
 ====================
 
-The figures below were measured on the frozen RTL in run route-1, and
-each names its source. Timing of the routed block comes from the
-sign-off timing run on route-2 (route-1 with the ECO stage of the
-current flow), with extracted parasitics at every corner. The runs are
-recorded in runs/route-1.rst.
+The figures below were measured in run route-3, a clean rebuild of the
+RTL with the change of section 12, and in its full sign-off run
+signoff-3, which ended in SIGNOFF PASS. Each names its source. Timing of
+the routed block comes from signoff-3, with parasitics extracted at
+every corner. The runs are recorded in runs/route-3.rst.
 
-.. table:: Measured figures of route-1
+.. table:: Measured figures of route-3
 
    ==================================  ======================  ==========================  ==================
    Figure                              Plan                    Measured                    Source
    ==================================  ======================  ==========================  ==================
    ``REF_CELLS``                       8                       6                           sizing-r6
-   Logic cells at synthesis            about 33,000            72,558                      route-1 synthesis
-   Flip-flops                          \-                      16,065                      route-1 synthesis
-   Cell area at synthesis, no buffers  \-                      1.310 mm2                   route-1 synthesis
-   Macro area                          0.736 mm2               0.736 mm2                   route-1
-   Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      route-1
-   Die                                 \-                      3,124.80 x 1,587.60 um      route-1
-   Utilization at floorplan            52%                     51.9%                       route-1
-   Utilization routed, no row fill     \-                      60.3%                       route-1
-   Spare groups and area               about 2.9%              496 groups, 3.45%           route-1
-   Shot period                         520 cycles at R = 6     520 cycles                  workload
-   Shot latency                        at most 1,000 cycles    470 cycles                  workload
-   clk_core setup WNS                  met                     -0.2 ps, one endpoint       route-2 sign-off
-   clk_cap setup WNS                   met                     met                         route-2 sign-off
-   Hold and removal WNS                met                     +0.025 ns                   route-2 sign-off
-   Clock insertion, clk_core           \-                      3.69 ns slow, 1.52 ns fast  route-1
-   Port register spread, clk_core      \-                      0.160 ns                    route-1
-   Masker write data reserve           at least 0.6 ns         4.003 ns                    route-1
-   Masker FIFO input reserve           at least 0.6 ns         3.882 ns                    route-1
-   Static IR drop, VSS                 at most 3%              0.14%                       signoff-1
+   Logic cells at synthesis            about 33,000            72,740                      route-3 synthesis
+   Flip-flops                          \-                      16,073                      route-3 synthesis
+   Cell area at synthesis, no buffers  \-                      1.313 mm2                   route-3 synthesis
+   Macro area                          0.736 mm2               0.736 mm2                   route-3
+   Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      route-3
+   Die                                 \-                      3,124.80 x 1,587.60 um      route-3
+   Utilization at floorplan            52%                     52.0%                       route-3
+   Utilization routed, no row fill     \-                      60.2%                       route-3
+   Spare groups and area               about 2.9%              496 groups, 3.45%           route-3
+   Shot period                         520 cycles at R = 6     520 cycles                  signoff-3 bench
+   Shot latency                        at most 1,000 cycles    470 cycles                  signoff-3 bench
+   clk_core setup WNS                  met                     +0.493 ns                   signoff-3
+   clk_cap setup WNS                   met                     met                         signoff-3
+   Hold WNS                            met                     +0.026 ns                   signoff-3
+   Removal WNS                         met                     +0.029 ns                   signoff-3
+   Clock insertion, clk_core           \-                      3.53 ns slow, 1.45 ns fast  route-3
+   Port register spread, clk_core      \-                      0.215 ns                    route-3
+   Masker write data reserve           at least 0.6 ns         3.882 ns                    route-3
+   Masker FIFO input reserve           at least 0.6 ns         3.237 ns                    route-3
+   Static IR drop, worst rail          at most 3%              0.140%                      signoff-3
+   Power, workload run, typical        \-                      108.8 mW                    signoff-3
    ==================================  ======================  ==========================  ==================
 
 The cell count is 2.2 times the plan's figure at every legal value of

@@ -21,3 +21,6 @@ route-1-drt,2026-12-24,1986c65,5_2_route,,,,,0,0,,,detailed route 25 min on 12 t
 route-1-antenna,2026-12-24,1986c65,5_3_antenna,,,,,0,0,,,39 diodes; 3 antenna nets left (route-1.rst)
 route-1,2026-12-24,1986c65,6_final,0.428,0.000,2.396,-0.031,0,0,2132496,60.3,hold ECO with 1060 nets routed again and one antenna round; nominal extraction; full sign-off run signoff-1 (route-1.rst)
 route-2,2026-12-24,daff2a3,6_final,0.427,0.000,2.396,0.049,0,0,2130900,,ECO of daff2a3 on route-1's antenna database: 567 hold buffers and 5 delay cells; sign-off hold +0.025 ns and setup -0.2 ps; 1 open (route-1.rst)
+eco-3,2026-12-24,c26e541,6_final,0.482,0.000,2.327,0.045,0,0,,,route-1's detailed route through the diode-only antenna rounds and the ECO on corner-scaled parasitics; sign-off of timing and layout groups and drc/lvs pass but for net32254's partial parasitics (route-3.rst)
+route-3-grt,2026-12-24,c26e541,5_1_grt,0.163,0.000,2.445,-0.084,0,,2118161,60.0,clean clone with the egress RTL change; global-route estimate (route-3.rst)
+route-3,2026-12-24,c26e541,6_final,0.493,0.000,2.050,0.026,0,0,2129460,60.2,make signoff on a clean clone; one antenna round; ECO 660 hold buffers; full sign-off signoff-3 at d208819: SIGNOFF PASS (route-3.rst)

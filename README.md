@@ -13,7 +13,7 @@ single-port 256x16 envelope table.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run route-1 (`make picture-layout`,
+The picture shows the routed block of run route-3 (`make picture-layout`,
 flow/picture.tcl), without the top-metal power grid. Each lane has its
 own colour and sits next to its two residual banks: lanes 0 and 1 in the
 north row, lanes 2 and 3 in the south row. The hub (ingress, egress and
@@ -22,61 +22,82 @@ envelope table) lies in the middle band, and the pass-through registers
 
 ## Status
 
-The RTL is frozen (section 12 of the plan, doc/plan.rst). The full-size
-design is placed, clocked, routed, repaired and streamed to GDS with
-density fill. The design is **not signed off**: the sign-off runs below
-failed on the items listed in signoff/pending, and the full run
-signoff-1 ended before it reached DRC and LVS (runs/route-1.rst).
+The RTL is frozen (section 12 of the plan, doc/plan.rst), with one
+later change that a failing bench run called for. The full-size design
+is placed, clocked, routed, repaired and streamed to GDS with density
+fill, and **the full sign-off run signoff-3 ends in SIGNOFF PASS**: 29
+checks passed, and frozen, rebuilt, levels, faults and record had
+nothing to judge (runs/route-3.rst).
 
-route-1 is the flow of commit 1986c65. route-2 is route-1's routed
-database taken through the ECO stage of commit daff2a3, which is the
-ECO that the flow now runs. signoff-1 is a full `signoff run` on
-route-1, and route-2's sign-off run covers timing, routing, antennas,
-placement, macros and the grid.
+route-3 is `make signoff CORES=10` on a clean clone of commit c26e541
+with an empty HOME: synthesis to GDS in 1 h 50 min, then the project's
+own checks. Its sign-off run was started again by hand at commit
+d208819, after signoff/pending had been brought up to date, in the same
+clone; that commit changes no flow input. signoff-3 took 19 minutes on
+10 cores and wrote runs/signoff.csv. Every figure below comes from
+route-3 or signoff-3 unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot period | at most 1,024 cycles | 520 cycles | bench workload |
-| Shot latency | at most 1,000 cycles | 470 cycles | bench workload |
-| Cell count | about 33,000 cells | 72,558 logic cells, 16,065 flops (`REF_CELLS` = 6) | route-1 synthesis |
-| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2) | route-1 floorplan |
-| Utilization | 52% at floorplan | 51.9% with spares, 60.3% routed without row fill | route-1 |
-| clk_core setup, slow corner | met at 8.333 ns | -0.2 ps at one endpoint, every other endpoint met | route-2 sign-off |
-| clk_cap setup, slow corner | met at 10.0 ns | met | route-2 sign-off |
-| Hold and removal, every corner | met | +0.025 ns worst (route-1: hold -0.050 ns, removal -0.123 ns) | route-2 sign-off |
-| Shift and capture modes at 25 MHz | met | setup, hold and removal met | route-2 sign-off |
-| Masker write data reserve | at least 0.6 ns | 4.003 ns | route-1 path report |
-| Masker FIFO input reserve | at least 0.6 ns | 3.882 ns | route-1 path report |
-| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.69 ns, skew 0.60 ns, port spread 0.160 ns (slow); sign-off clocks check passes | route-1 clock report, signoff-1 |
-| Static IR drop | at most 3% per rail | 0.14% (1.7 mV) worst rail, at 109.9 mW from the workload run | decks-1 |
-| Routing, antennas | clean | 0 router markers, antennas clean, 1 open (a diode pin) | route-2 sign-off |
-| DRC and LVS | clean, no waiver | main DRC rules clean; Metal2 to Metal4 density under 35% with the first fill; LVS clean but for the diode open | decks-1 |
-| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.45%, every cell covered | route-1 floorplan check |
-| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 7 x 2,323 to 2,327 flops and 276 on clk_cap; flush passes at 25 MHz | route-1 scan flush |
-| Four-state reset | no control output unknown after reset | passes | reset-xcheck |
-| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-1 |
-| Line and branch coverage | at least 90% | 98.7% and 96.8% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutants |
+| Shot period | at most 1,024 cycles | 520 cycles | signoff-3 bench, workload |
+| Shot latency | at most 1,000 cycles | 470 cycles | signoff-3 bench, workload |
+| Cell count | about 33,000 cells | 72,740 logic cells, 16,073 flops (`REF_CELLS` = 6) | route-3 synthesis |
+| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2) | route-1 floorplan, frozen |
+| Utilization | 52% at floorplan | 52.0% with spares, 60.2% routed without row fill | route-3 |
+| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.493 ns | signoff-3 |
+| clk_cap setup | met at 10.0 ns | met in every mode and corner | signoff-3 |
+| Hold, every mode and corner | met | +0.026 ns (fast corner, an SCD pin) | signoff-3 |
+| Recovery and removal | met | removal +0.029 ns (fast, shift and capture, reset synchronizer) | signoff-3 |
+| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | signoff-3 |
+| Masker write data reserve | at least 0.6 ns | 3.882 ns | route-3 path report |
+| Masker FIFO input reserve | at least 0.6 ns | 3.237 ns | route-3 path report |
+| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.53 ns mean, skew 0.74 ns, port spread 0.215 ns (slow); clock slew 91.7 ps at typical | route-3 clock report, signoff-3 clocks |
+| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout | signoff-3 |
+| Power | - | 108.8 mW, workload run, typical corner | signoff-3 |
+| Static IR drop | at most 3% per rail | 0.140% (1.68 mV) VSS, 0.131% VDD | signoff-3 |
+| Routing, antennas, parasitics | clean | 0 markers, 0 opens or shorts, antennas clean, every loaded net extracted | signoff-3 |
+| DRC and LVS | clean, no waiver | 590 rules and density clean; LVS 11 of 11 (SRAMs as black boxes); the kit's extra rules not run | signoff-3 |
+| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.45%, every cell covered | route-3 floorplan check |
+| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,328, 2,325 and 276 flops; flush passes at 25 MHz | route-3 scan flush |
+| Four-state reset | no control output unknown after reset | passes | route-3 reset-xcheck |
+| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (16 bench runs, 24 gate-level runs) | signoff-3 |
+| Line and branch coverage | at least 90% | 98.75% and 96.78% | signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff-3 |
+
+Notes on what the passes cover, from signoff-3's own notes:
+
+- DRC ran the kit's main deck and its density deck. The kit's extra rules
+  were left out (`[decks] extra_rules = false`), as for any design over
+  10,000 cells; they take over an hour a part on this die.
+- The SRAM macros are black boxes in DRC and LVS.
+- The RTL-to-netlist check rests on 20,000 random cycles for 33 of
+  50,123 compare points, and equivalence and RTL checks compare with
+  `scan_en` and `test_mode` at 0.
+- Power activity comes from a simulation without cell delays, so glitch
+  power is left out.
+- Timing at the slow and fast corners uses the kit's nominal extraction
+  rules with wire capacitance times 1.12 and 0.88. The flow's ECO and
+  final stages read their parasitics in the same way (plan, section 9.3).
 
 Open:
 
-- The misses in signoff/pending: one open net at an antenna diode, three
-  pass-through outputs over 300 fF, one setup endpoint 0.2 ps short, and
-  Metal2 to Metal4 density under 35% after fill.
-- No single full sign-off run has finished. signoff-1 ended before DRC,
-  LVS, the routing trace and the IR drop of VDD reported, and decks-1
-  ran those checks on route-1 separately. Together they cover every
-  check, in every mode and corner, once.
-- route-2's ECO has no GDS, DRC or LVS yet.
-- `make signoff` has not been run end to end from a clean checkout. Its
-  stages and checks were run one by one in route-1 and route-2.
+- The mutant survivors and the bench weaknesses in signoff/pending, each
+  with its reason. The new bench checks of commit 7d8fa6d (shot-number
+  wrap, ready rules, egress order) closed three earlier weaknesses.
+- Hold and removal margins at the fast corner are thin (+0.026 and
+  +0.029 ns). The ECO repairs hold to 50 ps on its own extraction, and
+  the final extraction, after the ECO's antenna round, reads 24 ps less.
 - The B stepping (patch, ECO script and its sign-off variant) is not
   started.
-- The mutant survivors and the bench weaknesses in signoff/pending.
+- The antenna-round loop repeats in flow/antenna.tcl and flow/eco.tcl
+  (eight lines).
 
 ## Running
 
 `make ci` is the test command. It runs what a landing must pass:
+
+- the bench with eight injected faults, each of which must fail the run
+  that looks for it (`make bench-bad`)
 
 - `signoff run signoff/bahia_cfar.toml --only lock,design,bench,mutants`
   and `--only lock,design,bench,coverage`
@@ -101,13 +122,16 @@ Open:
 then runs the full `signoff run` and the project's own checks on the
 final database: the scan flush, the four-state reset simulation, the
 floorplan check (utilization, pins, macros, spares), the path report
-with the reserves and the clock tree report. In route-1 the stages took
-about 1 h 40 min from synthesis to the GDS on 6 to 12 threads, and the
-sign-off run comes on top. It runs outside CI.
+with the reserves and the clock tree report, and records the sign-off
+figures in runs/signoff.csv (written by `signoff run --record`). In
+route-3 the stages took 1 h 50 min from synthesis to the GDS on 6 to 12
+threads, the sign-off run 19 minutes on 10 cores and the own checks
+about 5 minutes. It runs outside CI.
 
 | Target | What it does |
 |---|---|
 | `make bench` | bench against the reference model |
+| `make bench-bad` | bench runs with injected faults, each of which must fail |
 | `make coverage` | bench with line and branch coverage |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make synth`, `floorplan` ... `dpl` | placement stages, each with its database in build/flow |
@@ -143,7 +167,7 @@ date.
 | constraints/ | SDC of the func, shift and capture modes |
 | flow/ | synthesis script, flow settings, the Tcl stages, GDS stream and fill |
 | scripts/ | floorplan check, scan flush and reset check scripts |
-| signoff/ | sign-off configuration, the specification's locked limits and signoff/pending, the list of open items (sign-off misses, mutant survivors and bench weaknesses) |
+| signoff/ | sign-off configuration, the specification's locked limits and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
 | tests/cases/ | bench cases and the failing inputs of the project's checks |
 | doc/ | plan, interface specification and review table |
 | runs/ | runs table and run records |
