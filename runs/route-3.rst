@@ -168,3 +168,14 @@ Notes that signoff-3 printed: the kit's extra DRC rules were not run
 LVS, 33 of 50,123 compare points of the rtl check rest on 20,000 random
 cycles, equivalence compares with the test inputs at 0, and the power
 activity leaves glitches out.
+
+make signoff at f1d176d
+=======================
+
+``make signoff CORES=10`` ran once more in the same clone after it was
+brought to commit f1d176d, which changes no flow input, from 07:28 to
+07:53. Every flow stage was up to date, so it wrote the hand-off views
+and the routed picture again, ran the full sign-off run and the own
+checks, and exited 0: SIGNOFF PASS with the same 15 figures in
+runs/signoff.csv, scan flush, reset check, floorplan check and path
+report passed as above.

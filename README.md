@@ -34,7 +34,10 @@ with an empty HOME: synthesis to GDS in 1 h 50 min, then the project's
 own checks. Its sign-off run was started again by hand at commit
 d208819, after signoff/pending had been brought up to date, in the same
 clone; that commit changes no flow input. signoff-3 took 19 minutes on
-10 cores and wrote runs/signoff.csv. Every figure below comes from
+10 cores and wrote runs/signoff.csv. `make signoff` then ran once more
+in that clone at commit f1d176d, from the views through the sign-off run
+and the own checks with every flow stage up to date, and exited 0 with
+SIGNOFF PASS and the same figures. Every figure below comes from
 route-3 or signoff-3 unless the run column names another.
 
 | Target | Specification | Measured | Run |
