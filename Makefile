@@ -99,11 +99,13 @@ signoff: final gds views picture-layout
 # A and B from one build. B's patched tree is synthesized beside A's
 # flow. Once A's final database and GDS stand, A's views and B's ECO and
 # GDS are built side by side, then B's views, which keep the reference
-# registers of A's; then each configuration's sign-off (make signoff,
-# make signoff-b), which records its figures in runs/signoff.csv, and
-# after it the run with the release bars, in a folder of its own, whose
-# record check compares with those figures. Logs are in build/release,
-# and the target fails if any part did.
+# registers of A's. The four sign-off runs follow one after another,
+# since two of them side by side do not fit in the machine's memory:
+# each configuration's sign-off (make signoff, make signoff-b), which
+# records its figures in runs/signoff.csv, then for each the run with
+# the release bars, in a folder of its own, whose record check compares
+# with those figures. Logs are in build/release, and the target fails
+# if any part did.
 RELEASE_LOGS := build/release
 
 release:
@@ -115,20 +117,26 @@ release:
 	wait $$b_synth || { echo "release: B synthesis failed"; status=1; }; \
 	test $$status = 0 || exit 1; \
 	{ $(MAKE) --no-print-directory views picture-layout > $(RELEASE_LOGS)/a_views.log 2>&1; \
-	  echo $$? > $(RELEASE_LOGS)/a_views.rc; \
-	  $(MAKE) --no-print-directory signoff > $(RELEASE_LOGS)/a_signoff.log 2>&1; \
-	  echo $$? > $(RELEASE_LOGS)/a_signoff.rc; \
-	  $(SIGNOFF) --release --out build/signoff/release_a > $(RELEASE_LOGS)/a_release.log 2>&1; \
-	  echo $$? > $(RELEASE_LOGS)/a_release.rc; } & \
+	  echo $$? > $(RELEASE_LOGS)/a_views.rc; } & \
 	{ $(MAKE) --no-print-directory eco-b gds-b > $(RELEASE_LOGS)/b_eco.log 2>&1; \
+	  echo $$? > $(RELEASE_LOGS)/b_eco.rc; \
 	  until test -f $(RELEASE_LOGS)/a_views.rc; do sleep 20; done; \
 	  $(MAKE) --no-print-directory views-b > $(RELEASE_LOGS)/b_views.log 2>&1; \
-	  $(MAKE) --no-print-directory signoff-b > $(RELEASE_LOGS)/b_signoff.log 2>&1; \
-	  echo $$? > $(RELEASE_LOGS)/b_signoff.rc; \
-	  $(B_SIGNOFF) --release --out build/signoff/release_b > $(RELEASE_LOGS)/b_release.log 2>&1; \
-	  echo $$? > $(RELEASE_LOGS)/b_release.rc; } & \
+	  echo $$? > $(RELEASE_LOGS)/b_views.rc; } & \
 	wait; \
-	for part in a_signoff a_release b_signoff b_release; do \
+	$(MAKE) --no-print-directory signoff > $(RELEASE_LOGS)/a_signoff.log 2>&1; \
+	echo $$? > $(RELEASE_LOGS)/a_signoff.rc; \
+	$(MAKE) --no-print-directory signoff-b > $(RELEASE_LOGS)/b_signoff.log 2>&1; \
+	echo $$? > $(RELEASE_LOGS)/b_signoff.rc; \
+	$(SIGNOFF) --release --out build/signoff/release_a > $(RELEASE_LOGS)/a_release.log 2>&1; \
+	echo $$? > $(RELEASE_LOGS)/a_release.rc; \
+	$(B_SIGNOFF) --release --out build/signoff/release_b > $(RELEASE_LOGS)/b_release.log 2>&1; \
+	echo $$? > $(RELEASE_LOGS)/b_release.rc; \
+	for part in a_views b_eco b_views; do \
+	  echo "release: $$part exit $$(cat $(RELEASE_LOGS)/$$part.rc)"; \
+	  test "$$(cat $(RELEASE_LOGS)/$$part.rc)" = 0 || status=1; \
+	done; \
+	for part in a_signoff b_signoff a_release b_release; do \
 	  echo "release: $$part exit $$(cat $(RELEASE_LOGS)/$$part.rc), $$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$part.log | tail -1)"; \
 	  test "$$(cat $(RELEASE_LOGS)/$$part.rc)" = 0 || status=1; \
 	done; \
