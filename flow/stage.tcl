@@ -24,13 +24,15 @@ proc load_stage {input} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Extracted parasitics where the final stage wrote them, else the
-# placement estimate. Returns which one was used.
+# Extracted parasitics where the final stage wrote them, read with each
+# corner's wire capacitance as sign-off reads it, else the placement
+# estimate. Returns which one was used.
 proc load_parasitics {input} {
   set spef $::flow_build/[file rootname [file tail $input]].spef
   if {[file exists $spef]} {
-    read_spef $spef
-    return "extracted"
+    source flow/rc_corners.tcl
+    read_corner_parasitics $spef
+    return "extracted, wire capacitance x1.12 at the slow corner and x0.88 at the fast corner"
   }
   estimate_parasitics -placement
   return "placement estimate"
