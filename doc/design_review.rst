@@ -92,8 +92,8 @@ it.
 ==================================
 
 A reading of route-3 and its sign-off run signoff-3 gave the cases L1
-to L4 below, and the runs route-5 and route-6 the cases L5 and L6. Each names the figure that failed, the fix and the run that
-shows the result.
+to L4 below, and the runs route-5 and route-6 the cases L5 to L7. Each
+names the figure that failed, the fix and the run that shows the result.
 
 .. table:: Layout review
 
@@ -110,9 +110,11 @@ shows the result.
    L2    Serious   Hold +0.026 ns and removal +0.029 ns at the     The ECO repairs hold and removal to 80 ps,    signoff-4: hold +0.061 ns,
                    fast corner (signoff-3): the final extraction   30 ps above the measured shift                removal +0.161 ns, in every
                    read 24 ps less than the ECO repaired to                                                      mode; met
-   L3    Minor     route-3's sign-off step was stopped and         One uninterrupted ``make signoff`` on a       route-5 ran uninterrupted and
-                   started again by hand                           clean clone is the A release candidate        failed L5; route-6's sign-off
-                                                                                                                 step ran after a stop. Open
+   L3    Minor     route-3's sign-off step was stopped and         One uninterrupted ``make signoff`` on a       release-1.0: ``make release``
+                   started again by hand                           clean clone is the A release candidate        on a clean clone ran A's and
+                                                                                                                 B's sign-off and release-bar
+                                                                                                                 runs uninterrupted, each
+                                                                                                                 SIGNOFF PASS; met
    L4    Minor     Synthesis merges the hub and lane reset         None in A, whose RTL is frozen. Recovery      runs/sizing.rst; recovery in
                    synchronizer stages into one register that      keeps over 2.4 ns of slack, and B's           every sign-off run
                    drives about 15,000 reset pins                  overflow flops use that reset
@@ -123,6 +125,11 @@ shows the result.
    L6    Minor     B's hand-off SDC named other port reference     B's views keep the reference registers of     B's rebuilt check on route-6:
                    registers than A's, so B's views differed       A's views, since B keeps A's clock tree;      6 of 6 against views/b, whose
                    from A's on every port line                     B's views are committed in views/b            LEF and SDC equal A's
+   L7    Minor     The path report read the nominal SPEF at both   The report reads each corner's scaled copy    release-1.0 path report: worst
+                   corners, so its slow-corner slacks were high:   of the SPEF, as the final stage and           0.421 ns, equal to sign-off;
+                   worst clk_core endpoint 0.611 ns against        sign-off do                                   reserves 3.255 and 3.278 ns;
+                   signoff-4's 0.421 ns, reserves 3.639 and                                                      met
+                   3.427 ns (route-6)
    ====  ========  ==============================================  ============================================  ==============================
 
 4. B stepping cases
@@ -165,12 +172,14 @@ before its ECO was written. The cases below and their coverage follow.
                                                                    routing
    ====  ========  ==============================================  ============================================  ==============================
 
-Results on route-6 (runs/route-6.rst): hold on the new paths +0.106 ns
-at the fast corner in shift and capture, every new endpoint timed in the
-three modes (B8); equivalence of B's netlist with B's synthesis passed
+Results on route-6 and again in release-1.0, whose B database equals
+route-6's (runs/route-6.rst, runs/release-1.0.rst): hold on the new
+paths +0.106 ns at the fast corner in every mode, every new endpoint
+timed in the three modes (B8); equivalence of B's netlist with B's synthesis passed
 (B3, B5); the sticky bit's reset rule is covered by B's bench run
 ``stepping`` (core reset right after a count-3 shot, then a count of 2:
 bit clear), which passed in B's sign-off bench check (B1, B4); the
 layer XOR showed 0 of 11 base layers changed and fails on a moved Cont
 shape (B7); 82 nets changed, all listed, no clock net changed (B6).
-B's sign-off run ended in SIGNOFF PASS.
+B's sign-off run ended in SIGNOFF PASS, and in release-1.0 so did B's
+run with the release bars.

@@ -14,9 +14,10 @@ holds the four detector lanes, nine SRAM macros and the 137-bit capture
 pass-through, runs on two asynchronous clocks (``clk_core`` at 120 MHz
 and ``clk_cap`` at 100 MHz) and has one supply pair. Its ports and modes
 are those of the interface specification. Every figure here comes from
-the final database of run route-6 or from its sign-off run signoff-4,
-which ended in SIGNOFF PASS (runs/route-6.rst), and describes the A
-stepping unless it names B.
+the final database of release 1.0 or from its sign-off runs, which ended
+in SIGNOFF PASS (runs/release-1.0.rst), and describes the A stepping
+unless it names B. That database equals the one of run route-6 byte for
+byte.
 
 2. Outline
 ==========
@@ -24,7 +25,7 @@ stepping unless it names B.
 The outline, frozen with the RTL (the block specification and plan,
 section 12), is given below with its origin at the lower left corner.
 
-.. table:: Outline, route-6
+.. table:: Outline, release 1.0
 
    ==================  ===============================================================
    Figure              Value
@@ -68,16 +69,16 @@ the north and south edges (x = 1,412.40 to 1,712.40 um).
 
 Both clock pins are on the west edge, ``clk_core`` at y = 1,166.34 um and
 ``clk_cap`` at y = 1,186.92 um. The insertion delay and skew of the two
-trees (16,310 and 276 sinks) are given below. route-6's clock report
+trees (16,310 and 276 sinks) are given below. The clock report
 gives late arrivals at the slow corner and early ones at the fast
 corner, with the 5% on-chip variation, so its figures lie about 5% off
-the midway arrivals of signoff-4. The port skew is the largest distance
+the midway arrivals of A's sign-off run. The port skew is the largest distance
 of a port register's arrival from the mean.
 
 .. table:: Clock insertion delay and skew (ns)
 
    ========  =======  ===============  ==============  =============  ====================
-   Clock     Corner   Mean, signoff-4  Range, route-6  Skew, route-6  Port skew, signoff-4
+   Clock     Corner   Mean, sign-off   Range, report   Skew, report   Port skew, sign-off
    ========  =======  ===============  ==============  =============  ====================
    clk_core  slow     3.103            2.857 to 3.584  0.727          0.235
    clk_core  typical  2.002            \-              \-             0.145
@@ -179,7 +180,7 @@ assume every TopMetal2 strap fed, so the chip joins each one at the west
 or east edge with a TopMetal2 strap of its own.
 
 Static IR drop is 0.127% (1.53 mV) on VSS and 0.126% (1.51 mV) on VDD
-(signoff-4), against the specification's limit of 3% per rail. The
+(A's sign-off), against the specification's limit of 3% per rail. The
 analysis held every TopMetal2 pin shape at the ideal supply and drew the
 105.4 mW of the bench's workload run at the typical corner, with glitch
 power left out, so both figures are estimates. Dynamic drop was not
@@ -223,16 +224,17 @@ at the chip level uses the netlist and SPEF with the mode's SDC.
 ``make views`` reads each SDC back in a fresh session and fails when one
 of 20 sampled port slacks departs from the project's constraints.
 Sign-off compares the committed views with those of the build folder
-(signoff-4: 6 of 6 equal). No typical-corner view is written.
+(6 of 6 equal for A and for B in release 1.0). No typical-corner view
+is written.
 
 The large views stay in the build folder with the SHA-256 of the GDS and
-of the final database. Those of route-6 (A) and of B's ECO on it are:
+of the final database. Those of release 1.0 are:
 
 .. code-block:: text
 
-   A bahia_cfar.gds (6_final.gds)  7703bfe8c1e38b000fcfb8b957c0c8c73be525049c6da45c027eb0bb4c622407
+   A bahia_cfar.gds (6_final.gds)  7f5f533256c951f2061a947fd6864b6d8a9ecf1dc1d8645a853adc87198eee67
    A 6_final.odb                   0eb14972e408fafcc4f84725d2b4654744ae4f57f15b7a8341c84dc6563dd898
-   B bahia_cfar.gds (6_final.gds)  d57b293e38a4f1b8dcef8649abaff3acc91430562bd46d9759353ca13c1e51df
+   B bahia_cfar.gds (6_final.gds)  afdd35d855fa09f6145cbca5e717e0b5ddd80fd8fabb8a3641addf748207cdda
    B 6_final.odb                   ca7b96a81db6afee9bfd688cff1dad9c7de1ffad0196a83081a51408e64fa1b8
 
 10. Steppings
@@ -256,7 +258,7 @@ because B's route moved two pass-through nets that lay over spare pins.
 Spare groups stand on a 100 um grid, so every placed cell lies within
 100 um of one. Each holds a scan flop (sg13g2_sdfrbpq_1) on clk_core, the
 core reset and a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21, MUX2
-and inverter with inputs tied low. route-6 has 496 groups, 3.47% of the
+and inverter with inputs tied low. The block has 496 groups, 3.47% of the
 cell area. B wires two groups per lane (b_1_spares.rpt of B's ECO): in
 each lane one whole group for the overflow bit and the OR2 of another
 for the clamp. After B, 488 groups are untouched and the 4 clamp groups
@@ -267,11 +269,11 @@ keep every cell but their OR2.
 
 The following items are open at hand-off:
 
-- A's uninterrupted clean-clone ``make signoff`` at the final flow inputs
-  and release 1.0 have not been run (runs/route-6.rst says how route-6's
-  sign-off ran).
 - The clk_core skew target of 0.40 ns is not met (0.727 ns at the slow
   corner); the port budgets count from the mean arrival, so the chip sees
   the port skew above, not the internal skew.
 - The kit's extra DRC rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
+- The GDS carries the time of writing in its library and cell headers,
+  so a GDS streamed again from the same database has another SHA-256.
+  Compare a rebuilt GDS by layer XOR, not by checksum.

@@ -407,40 +407,42 @@ block, macros by their Liberty, in every mode and corner.
 10. Measured figures
 ====================
 
-The figures below were measured in run route-3, a clean rebuild of the
-RTL with the change of section 12, and in its full sign-off run
-signoff-3, which ended in SIGNOFF PASS. Each names its source. Timing of
-the routed block comes from signoff-3, with parasitics extracted at
-every corner. The runs are recorded in runs/route-3.rst.
+The figures below were measured in run release-1.0, a clean rebuild of
+the RTL with the change of section 12 through A's sign-off, whose
+sign-off run ended in SIGNOFF PASS. Its final database equals that of
+run route-6. Each figure names its source. Timing of the routed block
+comes from the sign-off run, with parasitics extracted at every corner.
+The run is recorded in runs/release-1.0.rst.
 
-.. table:: Measured figures of route-3
+.. table:: Measured figures of release-1.0
 
-   ==================================  ======================  ==========================  ==================
+   ==================================  ======================  ==========================  ==========================
    Figure                              Plan                    Measured                    Source
-   ==================================  ======================  ==========================  ==================
+   ==================================  ======================  ==========================  ==========================
    ``REF_CELLS``                       8                       6                           sizing-r6
-   Logic cells at synthesis            about 33,000            72,740                      route-3 synthesis
-   Flip-flops                          \-                      16,073                      route-3 synthesis
+   Logic cells at synthesis            about 33,000            72,740                      synthesis
+   Flip-flops                          \-                      16,073                      synthesis
    Cell area at synthesis, no buffers  \-                      1.313 mm2                   route-3 synthesis
-   Macro area                          0.736 mm2               0.736 mm2                   route-3
-   Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      route-3
-   Die                                 \-                      3,124.80 x 1,587.60 um      route-3
-   Utilization at floorplan            52%                     52.0%                       route-3
-   Utilization routed, no row fill     \-                      60.2%                       route-3
-   Spare groups and area               about 2.9%              496 groups, 3.45%           route-3
-   Shot period                         520 cycles at R = 6     520 cycles                  signoff-3 bench
-   Shot latency                        at most 1,000 cycles    470 cycles                  signoff-3 bench
-   clk_core setup WNS                  met                     +0.493 ns                   signoff-3
-   clk_cap setup WNS                   met                     met                         signoff-3
-   Hold WNS                            met                     +0.026 ns                   signoff-3
-   Removal WNS                         met                     +0.029 ns                   signoff-3
-   Clock insertion, clk_core           \-                      3.53 ns slow, 1.45 ns fast  route-3
-   Port register spread, clk_core      \-                      0.215 ns                    route-3
-   Masker write data reserve           at least 0.6 ns         3.882 ns                    route-3
-   Masker FIFO input reserve           at least 0.6 ns         3.237 ns                    route-3
-   Static IR drop, worst rail          at most 3%              0.140%                      signoff-3
-   Power, workload run, typical        \-                      108.8 mW                    signoff-3
-   ==================================  ======================  ==========================  ==================
+   Macro area                          0.736 mm2               0.736 mm2                   sign-off
+   Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      sign-off
+   Die                                 \-                      3,124.80 x 1,587.60 um      sign-off
+   Utilization at floorplan            52%                     52.0%                       floorplan stage
+   Utilization routed, no row fill     \-                      60.0%                       sign-off
+   Spare groups and area               about 2.9%              496 groups, 3.47%           floorplan check
+   Shot period                         520 cycles at R = 6     520 cycles                  sign-off bench
+   Shot latency                        at most 1,000 cycles    470 cycles                  sign-off bench
+   clk_core setup WNS                  met                     +0.421 ns                   sign-off
+   clk_cap setup WNS                   met                     met                         sign-off
+   Hold WNS                            met                     +0.061 ns                   sign-off
+   Removal WNS                         met                     +0.161 ns                   sign-off
+   Clock insertion, clk_core           \-                      3.26 ns slow, 1.32 ns fast  clock report
+   Clock skew, clk_core, slow          \-                      0.727 ns                    clock report
+   Port register spread, clk_core      \-                      0.247 ns                    clock report
+   Masker write data reserve           at least 0.6 ns         3.255 ns                    path report
+   Masker FIFO input reserve           at least 0.6 ns         3.278 ns                    path report
+   Static IR drop, worst rail          at most 3%              0.127%                      sign-off
+   Power, workload run, typical        \-                      105.4 mW                    sign-off
+   ==================================  ======================  ==========================  ==========================
 
 The cell count is 2.2 times the plan's figure at every legal value of
 ``REF_CELLS``, so the value nearest the plan was kept and the outline
@@ -448,7 +450,7 @@ grew with the measured area. The lanes' window engines and maskers,
 with the register stages that placed timing called for, make up most
 of it. The shot period and latency come from the bench's workload run.
 The reserves and the clock figures are from the project's path and
-clock reports on the final database, with the flow's nominal
+clock reports on the final database, with each corner's scaled
 extraction.
 
 11. B stepping

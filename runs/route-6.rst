@@ -2,9 +2,9 @@
 .. route-6.rst  Buffered pass-through hops; A sign-off signoff-4; B on it
 .. ==============================================================
 
-==============================================================
+===============================================================
 route-6: buffered pass-through hops, signoff-4 and B on route-6
-==============================================================
+===============================================================
 
 route-6 is the flow of commit a6d2eb6, which adds one change to route-5's:
 placement repair buffers every wire over 1,000 um, so each 1,520 um
@@ -75,9 +75,9 @@ between 3.268 and 3.310 ns, and the SRAM clock pins between 3.219 and
 0.727 ns routed, against 0.750 ns for route-3 and 0.675 ns for route-5.
 The 0.40 ns target is not met; see "What limits the skew" below.
 
-The group names of the SRAM lines are printed garbled in one place by
-flow/clock_report.tcl (a lane prefix is repeated); the figures are not
-affected. Not fixed yet.
+The SRAM group and clock gate names are wider than the report's name
+column, so those lines are out of alignment, and gate names keep the
+netlist's escape backslashes. The figures are not affected.
 
 Sign-off of A: signoff-4
 ========================
@@ -171,7 +171,7 @@ in views/b.
    held nets released                2 (pass-through nets over spare pins), rounds 2
    router markers, antenna nets      0, 0
    new endpoints, worst hold (fast)  +0.106 ns (lane 2 word bit 15, shift and capture)
-   new endpoints, worst setup (func) +3.577 ns (lane 0 write data bit 0)
+   new endpoints, worst setup (func) +3.192 ns (lane 3 overflow flop D)
 
    B sign-off (build/signoff/bahia_cfar-b)
    PASS  rebuilt      6 of 6 items passed   (views/b)

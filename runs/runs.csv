@@ -35,3 +35,5 @@ eco-b-1,2026-12-24,62bb98a,6_final,0.526,0.000,,0.026,0,0,,,B stepping ECO on ro
 route-5,2026-12-24,50a107d,6_final,0.627,0.000,,0.066,0,0,,,clean-clone make signoff with the 200 um tree split to eight and the 80 ps ECO margin; skew 0.675 ns slow; ECO 1337+5 hold buffers; SIGNOFF FAIL: one pass-through hop 307.4 fF (limit 300) and route-3 views committed (route-5.rst)
 route-6,2026-12-25,a6d2eb6,6_final,0.421,0.000,,0.061,0,0,,,every wire over 1000 um buffered at placement repair; skew 0.727 ns slow; ECO 1290+2 hold buffers; signoff-4 (make signoff at 9f5b402 in the same clone after a stopped release run): SIGNOFF PASS (route-6.rst)
 eco-b-2,2026-12-25,9f5b402,6_final,0.421,0.000,,0.061,0,0,,,B stepping ECO on route-6: 82 nets changed all listed; 0 clock nets changed; new endpoints hold +0.106 ns; B sign-off SIGNOFF PASS; XOR 0 of 11 base layers differ (route-6.rst)
+release-1.0,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,2119878,60.0,make release on a clean clone: A database equal to route-6's; make signoff SIGNOFF PASS (30 passed); signoff run --release SIGNOFF PASS (31 passed); path report now at each corner's RC: reserves 3.255 and 3.278 ns (release-1.0.rst)
+release-1.0-b,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,,,B ECO in the same run: database equal to eco-b-2's; 82 nets changed all listed; 0 clock nets changed; make signoff-b SIGNOFF PASS (31 passed); XOR 0 of 11 base layers differ; signoff run --release SIGNOFF PASS (32 passed) (release-1.0.rst)

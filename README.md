@@ -13,8 +13,9 @@ single-port 256x16 envelope table.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run route-6 (`make picture-layout`,
-flow/picture.tcl), without the top-metal power grid. Each lane has its
+The picture shows the routed block of release 1.0 (`make
+picture-layout`, flow/picture.tcl, byte-equal in runs route-6 and
+release-1.0), without the top-metal power grid. Each lane has its
 own colour and sits next to its two residual banks: lanes 0 and 1 in the
 north row, lanes 2 and 3 in the south row. The hub (ingress, egress and
 envelope table) lies in the middle band, and the pass-through registers
@@ -23,60 +24,63 @@ doc/img/clock_tree.png.
 
 ## Status
 
-The RTL is frozen (section 12 of the plan, doc/plan.rst), with one
-later change that a failing bench run called for. The block ships as
-stepping A and as stepping B, a metal-only ECO of A with two egress
-changes (interface specification, section 9).
+This is release 1.0 of the block: the commit that adds
+runs/release-1.0.rst, whose message names it so. The RTL is frozen
+(section 12 of the plan, doc/plan.rst), with one later change that a
+failing bench run called for. The block ships as stepping A and as
+stepping B, a metal-only ECO of A with two egress changes (interface
+specification, section 9).
 
-**A: the sign-off run signoff-4 on route-6 ends in SIGNOFF PASS** (30
-checks passed; frozen, levels, faults and record had nothing to judge),
-and the own checks of the same `make signoff` pass (runs/route-6.rst).
-route-6 was built by `make release` on a clean clone of a6d2eb6 with an
-empty HOME; that run's sign-off step was stopped (its two sign-off runs
-ran out of memory side by side), and `make signoff` then ran in the same
-clone at 9f5b402, whose flow inputs are the same, with every stage up to
-date. So A has not yet had the uninterrupted clean-clone `make signoff`
-that a release candidate needs; `make release` does that for A and B in
-one run.
+Every figure below comes from release-1.0: one uninterrupted
+`make release CORES=14` on a clean clone of commit 384d165 with an empty
+HOME, which rebuilt A from synthesis to GDS and B's ECO on it, built the
+views and ran, one after another, `make signoff`, `make signoff-b` and
+`signoff run --release` for A and for B (runs/release-1.0.rst). The
+commits after 384d165 change only this file, doc/ and runs/.
 
-**B: its sign-off run on route-6 ends in SIGNOFF PASS** (31 checks
-passed, among them frozen against route-6, the zero goals on added,
-removed, resized and moved cells, equivalence, DRC and LVS), and the own
-checks of `make signoff-b` pass: scan flush, and the layer XOR against
-route-6's GDS with no difference on any of the 11 layers below Metal1
-(runs/route-6.rst). It ran in the same clone after A's sign-off.
+**A: `make signoff` ends in SIGNOFF PASS** (30 checks passed; frozen,
+levels, faults and record had nothing to judge), and its own checks
+pass. Its final database is byte for byte route-6's (runs/route-6.rst).
 
-Every figure below comes from route-6 or signoff-4 unless the run column
-names another.
+**B: `make signoff-b` ends in SIGNOFF PASS** (31 checks passed, among
+them frozen against A's database, the zero goals on added, removed,
+resized and moved cells, equivalence, DRC and LVS), and its own checks
+pass: the scan flush, and the layer XOR against A's GDS with no
+difference on any of the 11 layers below Metal1.
+
+**Release bars: `signoff run --release` ends in SIGNOFF PASS for A (31
+checks passed) and for B (32 passed).** Neither report lists a check as
+not run, so the release bars leave nothing open; what the passes leave
+out is in the notes below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot period | at most 1,024 cycles | 520 cycles | signoff-4 bench, workload |
-| Shot latency | at most 1,000 cycles | 470 cycles | signoff-4 bench, workload |
-| Cell count | about 33,000 cells | 72,740 logic cells, 16,073 flops (`REF_CELLS` = 6) | route-6 synthesis |
-| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; signoff-4 goals |
-| Utilization | 52% at floorplan | 52.0% with spares, 60.0% routed without row fill | route-6 |
-| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.421 ns | signoff-4 |
-| clk_cap setup | met at 10.0 ns | met in every mode and corner | signoff-4 |
-| Hold, every mode and corner | met, +0.030 ns asked for | +0.061 ns (fast corner, a scan input) | signoff-4 |
-| Recovery and removal | met, +0.030 ns asked for | removal +0.161 ns (fast, shift and capture), recovery +2.454 ns | signoff-4 |
-| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | signoff-4 |
-| Masker write data reserve | at least 0.6 ns | 3.639 ns | route-6 path report |
-| Masker FIFO input reserve | at least 0.6 ns | 3.427 ns | route-6 path report |
-| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.26 ns mean, skew 0.727 ns (target 0.40, not met), port spread 0.247 ns (slow); clock slew 93.6 ps at typical | route-6 clock report, signoff-4 clocks |
-| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout | signoff-4 |
-| Power | - | 105.4 mW, workload run, typical corner | signoff-4 |
-| Static IR drop | at most 3% per rail | 0.127% (1.53 mV) VSS, 0.126% VDD | signoff-4 |
-| Routing, antennas, parasitics | clean | 0 markers, 0 opens or shorts, antennas clean, every loaded net extracted | signoff-4 |
-| DRC and LVS | clean, no waiver | main and density decks clean; LVS 11 of 11 (SRAMs as black boxes); the kit's extra rules not run | signoff-4 |
-| Hand-off views | rebuilt views equal the committed ones | 6 of 6 | signoff-4 rebuilt |
-| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.47%, every cell covered | route-6 floorplan check |
-| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,328, 2,325 and 276 flops; flush passes at 25 MHz | route-6 scan flush |
-| Four-state reset | no control output unknown after reset | passes | route-6 reset-xcheck |
-| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (16 bench runs, 24 gate-level runs) | signoff-4 |
-| Line and branch coverage | at least 90% | 98.75% and 96.78% | signoff-4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff-4 |
-| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 82 nets changed, 0 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; new-path hold +0.106 ns; SIGNOFF PASS | eco-b-2, B sign-off on route-6 |
+| Shot period | at most 1,024 cycles | 520 cycles | A sign-off bench, workload |
+| Shot latency | at most 1,000 cycles | 470 cycles | A sign-off bench, workload |
+| Cell count | about 33,000 cells | 72,740 logic cells, 16,073 flops (`REF_CELLS` = 6) | synthesis |
+| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; A sign-off goals |
+| Utilization | 52% at floorplan | 52.0% with spares, 60.0% routed without row fill | floorplan check |
+| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.421 ns | A sign-off |
+| clk_cap setup | met at 10.0 ns | met in every mode and corner | A sign-off |
+| Hold, every mode and corner | met, +0.030 ns asked for | +0.061 ns (fast corner, a scan input) | A sign-off |
+| Recovery and removal | met, +0.030 ns asked for | removal +0.161 ns (fast, shift and capture), recovery +2.454 ns | A sign-off |
+| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | A sign-off |
+| Masker write data reserve | at least 0.6 ns | 3.255 ns | path report |
+| Masker FIFO input reserve | at least 0.6 ns | 3.278 ns | path report |
+| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.26 ns mean, skew 0.727 ns (target 0.40, not met), port spread 0.247 ns (slow); clock slew 93.6 ps at typical | clock report, A sign-off clocks |
+| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout | A sign-off |
+| Power | - | 105.4 mW, workload run, typical corner | A sign-off |
+| Static IR drop | at most 3% per rail | 0.127% (1.53 mV) VSS, 0.126% VDD | A sign-off |
+| Routing, antennas, parasitics | clean | 0 markers, 0 opens or shorts, antennas clean, every loaded net extracted | A sign-off |
+| DRC and LVS | clean, no waiver | main and density decks clean; LVS 11 of 11 (SRAMs as black boxes); the kit's extra rules not run | A and B sign-off |
+| Hand-off views | rebuilt views equal the committed ones | 6 of 6 for A and for B; every committed view byte-equal to the built one | A and B sign-off rebuilt |
+| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.47%, every cell covered | floorplan check |
+| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,328, 2,325 and 276 flops; flush passes at 25 MHz on A and B | scan flush |
+| Four-state reset | no control output unknown after reset | passes | reset-xcheck |
+| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (16 bench runs, 24 gate-level runs) | A and B sign-off |
+| Line and branch coverage | at least 90% | 98.75% and 96.78% | A sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | A sign-off |
+| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 82 nets changed, 0 of 5,521 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; new-path hold +0.106 ns; SIGNOFF PASS | B's ECO, B sign-off, XOR |
 
 Notes on what the passes cover, from the sign-off run's own notes:
 
@@ -91,16 +95,18 @@ Notes on what the passes cover, from the sign-off run's own notes:
   power is left out.
 - Timing at the slow and fast corners uses the kit's nominal extraction
   rules with wire capacitance times 1.12 and 0.88. The flow's ECO and
-  final stages read their parasitics in the same way (plan, section 9.3).
+  final stages and the path report read their parasitics in the same
+  way (plan, section 9.3).
 
-Since signoff-3 (route-3), in the runs route-4, route-5 and route-6:
+Since signoff-3 (route-3), in the runs route-4 to route-6 and
+release-1.0:
 
 - The clock tree stage buffers the trunk every 200 um, splits the loads
   of any clock driver with more than eight, and moves each clock gate
   beside its registers before the tree is built (runs/clock-1.rst,
   runs/route-4.rst). Routed clk_core skew went from 0.750 ns (route-3)
-  to 0.675 ns (route-5) and 0.727 ns (route-6), insertion from 3.59 to
-  3.26 ns.
+  to 0.675 ns (route-5) and 0.727 ns (route-6 and release-1.0),
+  insertion from 3.59 to 3.26 ns.
 - The ECO repairs hold and removal to 80 ps instead of 50, since route-3's
   final extraction read 24 ps less hold than its ECO had repaired to:
   hold went from +0.026 to +0.061 ns and removal from +0.029 to
@@ -111,20 +117,19 @@ Since signoff-3 (route-3), in the runs route-4, route-5 and route-6:
   Placement repair now buffers every wire over 1,000 um (runs/route-5.rst).
 - B's hand-off SDC keeps A's port reference registers, so it equals A's;
   B's views are committed in views/b.
-- `make release` builds A and B from one clone and runs each sign-off and
-  then each release-bar run.
+- The path report read the nominal SPEF at both corners, so at the slow
+  corner it listed 0.611 ns as the worst clk_core slack where sign-off
+  read 0.421 ns. It now reads each corner's scaled SPEF and agrees with
+  sign-off; the reserves read 3.255 and 3.278 ns, where the nominal SPEF
+  gave 3.639 and 3.427 ns.
+- `make release` runs the four sign-off runs one after another; two side
+  by side had run out of memory.
 
 Open:
 
-- A's uninterrupted clean-clone `make signoff` at the final flow inputs
-  (the release candidate), and release 1.0 (`make release` on a clean
-  clone, then `signoff run --release` for A and B) have not been run.
-  `make release` has not yet run to its end, and no `--release` run has
-  finished (the one attempted ran out of memory beside another sign-off
-  run), so what the release bars list as open is not known yet.
 - The clk_core skew target of 0.40 ns is not met (best routed figure
-  0.675 ns, route-5; 0.727 ns on route-6), and the hold buffer count is
-  higher than route-3's (1,292 in route-6's ECO against 661); what limits
+  0.675 ns, route-5; 0.727 ns in release-1.0), and the hold buffer count
+  is higher than route-3's (1,292 in the ECO against 661); what limits
   both is in runs/route-6.rst.
 - Synthesis merges the hub's and the four lanes' reset synchronizer
   stages into one register (runs/sizing.rst), so one register drives
@@ -133,7 +138,11 @@ Open:
   that same reset.
 - The mutant survivors and the bench weaknesses in signoff/pending, each
   with its reason.
-- The clock report prints the group names of some SRAM lines garbled.
+- The GDS stream writes the time of writing into the library and cell
+  headers, so a GDS streamed again from the same database has another
+  SHA-256; the release record gives the released files' checksums.
+- In the clock report, SRAM group and clock gate names overflow the name
+  column, and gate names keep the netlist's escape backslashes.
 
 ## Running
 
@@ -170,10 +179,11 @@ final database: the scan flush, the four-state reset simulation, the
 floorplan check (utilization, pins, macros, spares), the path report
 with the reserves and the clock tree report, and records the sign-off
 figures in runs/signoff.csv (written by `signoff run --record`). In
-route-5, on a clean clone, the stages took 1 h 42 min from synthesis to
-the final database on 6 to 12 threads, the GDS, views and pictures 12
-minutes, the sign-off run 29 minutes on 10 cores and the own checks about
-6 minutes. It runs outside CI.
+release-1.0, on a clean clone, the stages took 1 h 34 min from synthesis
+to the GDS on 6 to 12 threads, the views and picture 8 minutes, the
+sign-off run 22 minutes on 14 cores and the own checks about 6 minutes.
+`make release` (A and B, each with its release-bar run) took 3 h 44 min on 14 cores.
+It runs outside CI.
 
 | Target | What it does |
 |---|---|
@@ -198,7 +208,7 @@ minutes, the sign-off run 29 minutes on 10 cores and the own checks about
 | `make signoff` | everything above and the full sign-off run |
 | `make eco-b`, `gds-b`, `views-b` | B's metal-only ECO on A's final database, its GDS and its views in build/views_b |
 | `make signoff-b` | B's sign-off run, scan flush, layer XOR against A with its bad case, and the ECO's bad cases |
-| `make release` | A and B from one build: each sign-off, then each run with the release bars |
+| `make release` | A and B from one build: each sign-off, then each run with the release bars, one after another |
 
 A stage is redone when the content of one of its inputs changes, not its
 date.
