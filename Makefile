@@ -68,7 +68,8 @@ early: $(CHECK_ODB)
 
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
-    report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad
+    report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
+    release-databases-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl

@@ -53,13 +53,13 @@ export REMOVE_ABC_BUFFERS     = 1
 # --------------------------------------------------------------
 
 # A's die, from its hand-off LEF. The core comes within 6.72 um of the
-# west and east die edges and 18.90 um of the north and south ones,
+# west and east die edges and 15.12 um of the north and south ones,
 # against A's 20.16 and 22.68 um, so that each clock pin's root buffer
 # stands within 10 um of its pin and every input's buffer within 20 um.
 # The macros at the core's ends keep the corridor centred.
 export FLOORPLAN_LEF     = $(PROJECT_ROOT)/views/bahia_cfar.lef
 export CORE_MARGIN_X     = 6.72
-export CORE_MARGIN_Y     = 18.90
+export CORE_MARGIN_Y     = 15.12
 export A_CORE_MARGIN_X   = 20.16
 export A_CORE_MARGIN_Y   = 22.68
 export MACRO_HALO_PIN    = 40

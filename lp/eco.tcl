@@ -5,6 +5,7 @@
 source flow/stage.tcl
 source flow/reroute.tcl
 source flow/rc_corners.tcl
+source lp/balance.tcl
 # Two rounds, each on the parasitics extracted from its input: the
 # repairs of the first and their new wires move setup by up to half a
 # nanosecond at the final extraction, which the second round repairs
@@ -17,6 +18,15 @@ set cells_legal 1
 # since extraction drops the router's patches from the database
 read_corner_parasitics $flow_build/$eco_input.spef
 
+# Clock nets above the leaves go back to Metal4 and Metal5 when they are
+# routed again, as at global route
+proc routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2        $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3        $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+}
 routing_layers
 
 # --------------------------------------------------------------
@@ -30,6 +40,12 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# The tree below the trunk sized again on this extraction (lp/balance.tcl),
+# before the repairs, which then see the clock arrivals it leaves
+lassign [balance_tree [dict create distribution $::env(LP_ECO_DISTRIBUTION_CELLS) \
+  element $::env(LP_ECO_ELEMENT_CELLS) leaf $::env(LP_ECO_LEAF_CELLS)] \
+  $::env(LP_ECO_BALANCE_BAND) $::env(LP_ECO_BALANCE_ROUNDS)] balanced balance_spread
 
 # Loads that routing made longer than placement foresaw. Loads keep 5%
 # from the limits, for the nets and cells that the repairs add after
@@ -110,6 +126,7 @@ lassign [antenna_rounds $markers $report_dir/${eco_output}_drc.rpt $report_dir/$
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
-set stage_notes [list "router markers" $markers "antenna nets" $antennas \
+set stage_notes [list "clock cells resized for balance" $balanced \
+  "clk_core leaf spread after balance (ns)" [format %.3f $balance_spread] "router markers" $markers "antenna nets" $antennas \
   "antenna rounds" $rounds "nets routed again" $nets "cells resized" $resized]
 finish_stage $eco_output

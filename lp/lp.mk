@@ -21,7 +21,7 @@ LP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(shell command -v openroad)
 
 .PHONY: lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final lp-gds lp-views lp-picture \
-        lp-reset-xcheck signoff-lp
+        lp-reset-xcheck lp-clock-report signoff-lp
 
 # --------------------------------------------------------------
 # Content stamps
@@ -78,10 +78,9 @@ $(eval $(call lp_stage,5_3_antenna,5_2_route,flow/antenna.tcl,flow/reroute.tcl,$
 $(eval $(call lp_stage,6_final,5_4_eco,flow/final.tcl,flow/rc_corners.tcl,$(LP_CORES),$(LP_LAYOUT)))
 
 # Two ECO rounds, each on the parasitics of its input, extracted in a
-# session of their own. Both repair setup to 0.45 ns, for the 0.40 ns
-# that sign-off must see.
-LP_ECO_SETUP_MARGIN := 0.45
-LP_ECO_INPUTS = $(call lp_stamp,lp/eco.tcl flow/reroute.tcl flow/rc_corners.tcl) $(LP_LAYOUT)
+# session of their own, with the settings of lp/eco.mk
+include lp/eco.mk
+LP_ECO_INPUTS = $(call lp_stamp,lp/eco.tcl lp/balance.tcl lp/eco.mk flow/reroute.tcl flow/rc_corners.tcl) $(LP_LAYOUT)
 
 $(LP_FLOW)/5_4_eco1.odb: $(LP_FLOW)/5_3_antenna.odb $(LP_FLOW)/5_3_antenna.spef $(LP_ECO_INPUTS)
 	ECO_INPUT=5_3_antenna ECO_OUTPUT=5_4_eco1 LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
@@ -137,6 +136,18 @@ doc/img/lp_clock_tree.png: lp/picture.tcl
 	  openroad -no_init -exit -threads 2 lp/picture.tcl
 
 lp-picture: doc/img/lp_layout.png doc/img/lp_clock_tree.png
+
+# --------------------------------------------------------------
+# Clock report
+# --------------------------------------------------------------
+
+# A's report in the derivative's copy (lp/clock_report.tcl), which
+# counts delay cells in the tree with the buffers
+LP_CLOCK_ODB ?= $(LP_ODB)
+
+lp-clock-report:
+	test -f $(LP_CLOCK_ODB)
+	CLOCK_ODB=$(LP_CLOCK_ODB) $(LP_ORFS) run RUN_SCRIPT=lp/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
 # --------------------------------------------------------------
 # Reset check of the derivative's RTL
@@ -215,6 +226,12 @@ signoff-lp: stepping-b lp-final lp-gds lp-views lp-picture
 	$(MAKE) --no-print-directory lp-reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(LP_ODB) $(LP_IN_FOLDER) || status=1; \
 	$(MAKE) --no-print-directory report-paths REPORT_ODB=$(LP_ODB) $(LP_IN_FOLDER) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(LP_ODB) $(LP_IN_FOLDER) || status=1; \
+	$(MAKE) --no-print-directory lp-clock-report || status=1; \
 	$(MAKE) --no-print-directory lp-pin-check LP_VIEW_DIR=$(LP_VIEW_DIR) || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Release 1.1
+# --------------------------------------------------------------
+
+include lp/release.mk

@@ -40,8 +40,8 @@ close $table
 
 proc is_gate {master} { return [string match *lgcp* $master] }
 
-# Buffers and inverters from each clock pin down to the registers, the
-# SRAMs and the gates' outputs; a gate counts as one level
+# Buffers, inverters and delay cells from each clock pin down to the
+# registers, the SRAMs and the gates' outputs; a gate counts as one level
 set level [dict create]
 set frontier {}
 foreach clock {clk_core clk_cap} {
@@ -56,7 +56,7 @@ while {[llength $frontier]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[dict exists $level [string map {\\ ""} [$inst getName]]]} continue
-      if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master] && ![is_gate $master]} continue
+      if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master] && ![is_gate $master]} continue
       if {[is_gate $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
       dict set level [string map {\\ ""} [$inst getName]] $depth
       foreach output [$inst getITerms] {
