@@ -15,9 +15,12 @@ LP_ECO_SETUP_MARGIN := 0.45
 # level from the top. On lp-1's final extraction these steps brought the
 # leaves' spread from 0.549 to 0.401 ns (before the cells were routed
 # again). The buffer behind a gate stops at sg13g2_buf_8: there, a
-# larger one loaded the weak gate more than it gained (0.419 ns).
+# larger one loaded the weak gate more than it gained (0.419 ns). The
+# groups of one leaf that still arrive early with sg13g2_buf_1 get the
+# delay cells below it; on lp-2's final extraction the leaves' spread
+# then fell from 0.479 to 0.226 ns (before routing again).
 export LP_ECO_DISTRIBUTION_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export LP_ECO_ELEMENT_CELLS      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export LP_ECO_LEAF_CELLS         = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export LP_ECO_ELEMENT_CELLS      = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export LP_ECO_LEAF_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LP_ECO_BALANCE_BAND       = 0.07
 export LP_ECO_BALANCE_ROUNDS     = 4

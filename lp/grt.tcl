@@ -44,6 +44,15 @@ route_globally 5_1_congestion_first.rpt
 
 estimate_parasitics -global_routing
 repair_design -verbose
+
+# The tree stage's gate clones hang on the scan enable's nets, which the
+# placement repair buffered, with the case analysis lifted, before the
+# clones existed (lp-2: 3.2 ns slew on the SCE pins of the crossing
+# step gate's clones, limit 2.51 ns). Those nets are repaired the same
+# way here.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 1000 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
   -setup_margin $::env(LP_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

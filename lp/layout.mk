@@ -8,10 +8,13 @@
 
 # Built by lp/cts.tcl. The root presents at most 8 fF at the clock pin,
 # the trunk carries strong buffers, and a clock gate or its clone keeps
-# up to 56 sinks within 400 um, seven leaf buffers of eight.
+# up to 56 sinks within 400 um, seven leaf buffers of eight. A trunk leg
+# gets a repeater for every 1,200 um: lp-2's legs (346 to 1,009 um from
+# the branch point) each had one at 1,000 um, a fourth stage that took
+# the mean insertion from lp-1's 2.131 to 2.335 ns.
 export LP_CLOCK_ROOT_CELL         = sg13g2_buf_8
 export LP_CLOCK_TRUNK_CELL        = sg13g2_buf_16
-export LP_CLOCK_TRUNK_SPACING     = 1000
+export LP_CLOCK_TRUNK_SPACING     = 1200
 export LP_CLOCK_DISTRIBUTION_CELL = sg13g2_buf_8
 export LP_CLOCK_FREE_CELL         = sg13g2_buf_2
 export LP_CLOCK_ELEMENT_CELL      = sg13g2_buf_8
@@ -20,8 +23,12 @@ export LP_CLOCK_GATE_SINKS        = 56
 export LP_CLOCK_GATE_DIAMETER     = 400
 export LP_CLOCK_GATE_LEAVES       = 1
 
-# The buffer behind each gate is sized for balance in these steps
-export LP_CLOCK_BALANCE_CELLS     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The buffer behind each gate is sized for balance in these steps, on
+# placement estimates. In lp-2 the ends of the range did harm on the
+# routed wires: sg13g2_buf_1 on a 240 um net took 0.42 ns, and
+# sg13g2_buf_16 loaded its gate to 0.43 ns, so the tree stage keeps to
+# the middle sizes and the ECO balances on the extraction.
+export LP_CLOCK_BALANCE_CELLS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LP_CLOCK_BALANCE_STEP      = 0.03
 export LP_CLOCK_BALANCE_ROUNDS    = 6
 

@@ -77,8 +77,13 @@ $(eval $(call lp_stage,5_2_route,5_1_grt,flow/route.tcl,,$(LP_ROUTE_CORES),$(LP_
 $(eval $(call lp_stage,5_3_antenna,5_2_route,flow/antenna.tcl,flow/reroute.tcl,$(LP_ROUTE_CORES),$(LP_LAYOUT)))
 $(eval $(call lp_stage,6_final,5_4_eco,flow/final.tcl,flow/rc_corners.tcl,$(LP_CORES),$(LP_LAYOUT)))
 
-# Two ECO rounds, each on the parasitics of its input, extracted in a
-# session of their own, with the settings of lp/eco.mk
+# Three ECO rounds, each on the parasitics of its input, extracted in a
+# session of their own, with the settings of lp/eco.mk. The first two
+# balance the tree and repair; the third repairs only. In lp-3 the
+# second round's balance and reroute left an input hold path at
+# +0.0298 ns, below the 0.030 ns target, that it had repaired to the
+# 0.08 ns margin on its input's extraction; the third round changes no
+# clock net, so the arrivals it repairs against stay.
 include lp/eco.mk
 LP_ECO_INPUTS = $(call lp_stamp,lp/eco.tcl lp/balance.tcl lp/eco.mk flow/reroute.tcl flow/rc_corners.tcl) $(LP_LAYOUT)
 
@@ -86,8 +91,12 @@ $(LP_FLOW)/5_4_eco1.odb: $(LP_FLOW)/5_3_antenna.odb $(LP_FLOW)/5_3_antenna.spef 
 	ECO_INPUT=5_3_antenna ECO_OUTPUT=5_4_eco1 LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
 	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 NUM_CORES=$(LP_ROUTE_CORES)
 
-$(LP_FLOW)/5_4_eco.odb: $(LP_FLOW)/5_4_eco1.odb $(LP_FLOW)/5_4_eco1.spef $(LP_ECO_INPUTS)
-	ECO_INPUT=5_4_eco1 ECO_OUTPUT=5_4_eco LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
+$(LP_FLOW)/5_4_eco2.odb: $(LP_FLOW)/5_4_eco1.odb $(LP_FLOW)/5_4_eco1.spef $(LP_ECO_INPUTS)
+	ECO_INPUT=5_4_eco1 ECO_OUTPUT=5_4_eco2 LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
+	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 NUM_CORES=$(LP_ROUTE_CORES)
+
+$(LP_FLOW)/5_4_eco.odb: $(LP_FLOW)/5_4_eco2.odb $(LP_FLOW)/5_4_eco2.spef $(LP_ECO_INPUTS)
+	ECO_INPUT=5_4_eco2 ECO_OUTPUT=5_4_eco LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) LP_ECO_BALANCE_ROUNDS=0 \
 	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(LP_ROUTE_CORES)
 
 $(LP_FLOW)/%.spef: $(LP_FLOW)/%.odb $(call lp_stamp,flow/extract.tcl)
@@ -125,13 +134,11 @@ LP_IN_FOLDER = FLOW_BUILD=$(LP_FLOW) FLOW_CONFIG=$(LP_CONFIG)
 lp-views: lp-gds
 	$(MAKE) --no-print-directory views $(LP_IN_FOLDER) VIEW_DIR=$(LP_VIEW_DIR)
 
-doc/img/lp_layout.png: lp/picture.tcl
-	test -f $(LP_ODB)
+doc/img/lp_layout.png: lp/picture.tcl $(LP_ODB)
 	PICTURE_ODB=$(LP_ODB) PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 lp/picture.tcl
 
-doc/img/lp_clock_tree.png: lp/picture.tcl
-	test -f $(LP_ODB)
+doc/img/lp_clock_tree.png: lp/picture.tcl $(LP_ODB)
 	PICTURE_ODB=$(LP_ODB) PICTURE_PNG=$@ PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 lp/picture.tcl
 
