@@ -205,17 +205,21 @@ equivalence with the synthesized netlist and the RTL (the merged and
 cloned clock gates among them), crossings, coverage, mutants, slack in
 every mode and corner, clocks, routing, antennas, the grid and IR drop,
 DRC (main and density decks) and LVS (11 of 11). The electrical misses
-are two:
+are on one cause (9 of the 28 items: slew in every mode at the slow
+corner, capacitance in the test modes at every corner), all on the
+test bypass nets:
 
-- Fanout 9 on two nets, a west hub distribution buffer
-  (``clk_core_west_hub_3665``) and a data fanout buffer, each from an
-  antenna diode that the antenna round added to a net the tree or the
-  resizer had built with eight loads.
 - The two test bypass nets of the regional reset stages run from the
   core synchronizer at the west edge to all five stages across the die,
   unbuffered because test_mode is held by case analysis in the repair:
   466 fF routed (limit 300) and 2.93 ns slew (limit 2.51) at the slow
   corner.
+
+Correction: this record first listed fanout 9 on two nets as a miss as
+well. Sign-off's fanout items passed in every mode and corner (worst
+``clk_core_west_hub_3665/X`` 8, at most 8): that net drives eight clock
+loads and one antenna diode, which the fanout check does not count, and
+the data buffer ``fanout40796`` five loads and four diodes.
 
 Power is 71.7 mW against the goal of 84 mW, 32% below release 1.0. The
 split, by the same script:
@@ -305,8 +309,8 @@ The derivative's targets against lp-1:
    clk_core mean insertion at most 2.2 ns       2.131 ns                 yes
    hold buffers under 1,000 (tree and ECO)      983 hold and delay cells yes
                                                 in the final netlist
-   fanout at most 8 at every clock driver       9 on one clock net       no
-                                                (antenna diode)
+   fanout at most 8 at every clock driver       8 (sign-off); one net    yes
+                                                also has an antenna diode
    root buffer sg13g2_buf_8 within 10 um        5.9 um from each pin     yes
    input pins: one cell within 20 um, data      cap_in: 45 to 67 um,     no
    and reset at most 10 fF, clocks 20 fF        21.5 fF; others and

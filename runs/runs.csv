@@ -38,4 +38,4 @@ eco-b-2,2026-12-25,9f5b402,6_final,0.421,0.000,,0.061,0,0,,,B stepping ECO on ro
 release-1.0,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,2119878,60.0,make release on a clean clone: A database equal to route-6's; make signoff SIGNOFF PASS (30 passed); signoff run --release SIGNOFF PASS (31 passed); path report now at each corner's RC: reserves 3.255 and 3.278 ns (release-1.0.rst)
 release-1.0-b,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,,,B ECO in the same run: database equal to eco-b-2's; 82 nets changed all listed; 0 clock nets changed; make signoff-b SIGNOFF PASS (31 passed); XOR 0 of 11 base layers differ; signoff run --release SIGNOFF PASS (32 passed) (release-1.0.rst)
 a-rebuild-1,2026-12-25,c1be8ff,6_final,0.421,0.000,,0.061,0,0,,,A rebuilt from synthesis on another machine: final database equal to release 1.0's (0eb14972...); sign-off power check 105.43 mW split by clock level and group (lp-1.rst)
-lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on fanout 9 from an antenna diode and the reset bypass nets (466 fF) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)
+lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on the reset bypass nets (466 fF, 2.93 ns slew) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)

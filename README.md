@@ -165,7 +165,7 @@ committed views failed). Release 1.1 has not been made.
 | clk_core skew, slow corner | at most 0.40 ns | 0.552 ns (sign-off 0.525), not met | 0.727 ns |
 | clk_core mean insertion, slow corner | at most 2.2 ns | 2.131 ns | 3.26 ns |
 | Hold buffers, tree stage and ECO | fewer than 1,000 | 983 | 3,404 |
-| Clock fanout | at most 8 at every driver | 9 on one clock net (an antenna diode), not met | met |
+| Clock fanout | at most 8 at every driver | 8 (sign-off; one net also carries an antenna diode, which the check does not count) | met |
 | Clock pins | sg13g2_buf_8 within 10 um, at most 20 fF | 5.9 um; 9.3 and 9.1 fF | 128.9 and 113.3 fF |
 | Data and reset inputs | one cell within 20 um, at most 10 fF | met but the 137 `cap_in` pins: up to 21.5 fF, not met | up to 187.5 fF |
 | Pins and outline | A's | die and signal pins A's; supply straps 13.44 um off A's, not met | \- |
