@@ -95,9 +95,17 @@ $(LP_FLOW)/5_4_eco2.odb: $(LP_FLOW)/5_4_eco1.odb $(LP_FLOW)/5_4_eco1.spef $(LP_E
 	ECO_INPUT=5_4_eco1 ECO_OUTPUT=5_4_eco2 LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
 	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 NUM_CORES=$(LP_ROUTE_CORES)
 
-$(LP_FLOW)/5_4_eco.odb: $(LP_FLOW)/5_4_eco2.odb $(LP_FLOW)/5_4_eco2.spef $(LP_ECO_INPUTS)
-	ECO_INPUT=5_4_eco2 ECO_OUTPUT=5_4_eco LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) LP_ECO_BALANCE_ROUNDS=0 \
-	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(LP_ROUTE_CORES)
+$(LP_FLOW)/5_4_eco3.odb: $(LP_FLOW)/5_4_eco2.odb $(LP_FLOW)/5_4_eco2.spef $(LP_ECO_INPUTS)
+	ECO_INPUT=5_4_eco2 ECO_OUTPUT=5_4_eco3 LP_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) LP_ECO_BALANCE_ROUNDS=0 \
+	  $(LP_ORFS) run RUN_SCRIPT=lp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco3 NUM_CORES=$(LP_ROUTE_CORES)
+
+# The last repairs (lp/fix.tcl, settings in lp/fix.mk) on the third
+# round's extraction: clock slew at the registers and SRAM outputs over
+# their capacitance limit, which lp-3's sign-off found after the rounds
+include lp/fix.mk
+$(LP_FLOW)/5_4_eco.odb: $(LP_FLOW)/5_4_eco3.odb $(LP_FLOW)/5_4_eco3.spef \
+    $(call lp_stamp,lp/fix.tcl lp/fix.mk lp/balance.tcl flow/reroute.tcl flow/rc_corners.tcl) $(LP_LAYOUT)
+	$(LP_ORFS) run RUN_SCRIPT=lp/fix.tcl RUN_LOG_NAME_STEM=5_4_fix NUM_CORES=$(LP_ROUTE_CORES)
 
 $(LP_FLOW)/%.spef: $(LP_FLOW)/%.odb $(call lp_stamp,flow/extract.tcl)
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(LP_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$*_extract
