@@ -108,6 +108,19 @@ foreach inst [$block getInsts] {
 puts "fix: $macro_buffers macro outputs buffered"
 
 # --------------------------------------------------------------
+# Hold after the stronger tree cells
+# --------------------------------------------------------------
+
+# A stronger tree cell clocks its registers earlier, which takes hold
+# from the paths they launch (lp-3: +0.043 to +0.012 ns at the fast
+# corner without this step). Hold is repaired again as in the ECO, in
+# func mode and then under the shift constraints.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_constraints constraints/shift.sdc
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_constraints
+
+# --------------------------------------------------------------
 # Legalize and route the changes
 # --------------------------------------------------------------
 
