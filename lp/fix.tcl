@@ -9,10 +9,12 @@
 # - Clock slew at the registers: sign-off bounds it at 150 ps at the
 #   typical corner. The balance had left 22 register clock pins slower
 #   than that (worst 232 ps typical, 375 ps slow),
-#   behind three sg13g2_buf_1 leaves. Every tree cell whose load
+#   behind three sg13g2_buf_1 leaves. Every leaf whose register clock
 #   pins see more than LP_FIX_CLOCK_SLEW at the slow corner (0.20 ns;
 #   lp-3's pins at 0.235 ns slow passed) is made one size stronger
-#   until they do not.
+#   until they do not. The leaves alone: the same repair on every tree
+#   level made 39 cells stronger, distribution buffers among them, and
+#   took the clk_core skew from 0.256 to 0.514 ns.
 # - An SRAM data output over its 64 fF limit at the slow corner (lp-3:
 #   envelope_table A_DOUT[2], 65.6 fF), which the resizer's repair does
 #   not buffer. A macro output whose net exceeds LP_FIX_MACRO_CAP (pF,
@@ -55,11 +57,11 @@ proc load_slew {inst} {
 set slew_limit $::env(LP_FIX_CLOCK_SLEW)
 set stronger [dict create]
 foreach inst [$block getInsts] {
-  if {[balance_kind $inst] eq ""} continue
+  if {[balance_kind $inst] ne "leaf"} continue
   while {[load_slew $inst] > $slew_limit} {
     set index [lsearch -exact $::balance_ladder [[$inst getMaster] getName]]
     if {$index < 0 || $index >= [llength $::balance_ladder] - 1} {
-      utl::warn FLW 82 "[$inst getName]: load slew [format %.3f [load_slew $inst]] ns at its largest size"
+      utl::error FLW 82 "[$inst getName]: load slew [format %.3f [load_slew $inst]] ns at its largest size"
       break
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $::balance_ladder [expr {$index + 1}]]]
@@ -70,7 +72,7 @@ foreach inst [dict values $stronger] {
   $inst setPlacementStatus PLACED
   dict unset cells [$inst getName]
 }
-puts "fix: [dict size $stronger] tree cells made stronger for clock slew"
+puts "fix: [dict size $stronger] leaves made stronger for clock slew"
 
 # --------------------------------------------------------------
 # Macro outputs over their capacitance limit
@@ -139,7 +141,7 @@ lassign [antenna_rounds $markers $report_dir/5_4_fix_drc.rpt $report_dir/5_4_fix
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
-set stage_notes [list "tree cells made stronger for clock slew" [dict size $stronger] \
+set stage_notes [list "leaves made stronger for clock slew" [dict size $stronger] \
   "macro outputs buffered" $macro_buffers "nets routed again" $nets \
   "router markers" $markers "antenna nets" $antennas "antenna rounds" $rounds]
 finish_stage 5_4_eco
