@@ -190,47 +190,52 @@ run with the release bars.
 The derivative's plan (section 10 of the block plan) was read against
 the released A and B, their run records, flow and RTL, before its flow
 was written. The cases below name the figure of A that fails, the fix
-and the run that shows the result (runs/lp-1.rst).
+and the run that shows the result (runs/lp-1.rst to runs/lp-3.rst).
 
 .. table:: Derivative review
 
    ====  ========  ==============================================  ============================================  ==============================
    Id    Severity  Failing case                                    Fix                                           Covered by
    ====  ========  ==============================================  ============================================  ==============================
-   D1    Serious   A tree built to eight only at the leaves        lp/cts.tcl builds every level within the      lp-1 tree stage: the script
-                   fails the fanout check: route-4's sign-off      limit (seven above the leaves, for a diode)   stops on any clock net over
-                   found 22 clock pins over fanout 8, the worst    and stops on a driver over it; a gate drives  its limit; clock report depth
-                   32, on a window gate's subtree buffer           one buffer, so gated and free sinks keep one  9 for every sink; sign-off
-                                                                                                                 electrical: 9 loads on one
-                                                                                                                 clock net of lp-1, from an
-                                                                                                                 antenna diode; not met. Drivers
-                                                                                                                 above the leaves now keep to
-                                                                                                                 seven (not yet routed)
-   D2    Serious   Separate synchronizers per region release a     One two-stage synchronizer per clock as in    lp-1 synthesis (five stages
+   D1    Serious   A tree built to eight only at the leaves        lp/cts.tcl builds every level within the      lp-3: the tree script stops on
+                   fails the fanout check: route-4's sign-off      limit (seven above the leaves, for a diode)   any clock net over its limit;
+                   found 22 clock pins over fanout 8, the worst    and stops on a driver over it; a gate drives  clock report depth 9 for every
+                   32, on a window gate's subtree buffer           one buffer, so gated and free sinks keep one  sink, a gate counting as one;
+                                                                                                                 sign-off's fanout items pass
+                                                                                                                 in every mode and corner
+                                                                                                                 (worst 8). lp-1's record first
+                                                                                                                 counted an antenna diode as a
+                                                                                                                 ninth load; the check does not
+                                                                                                                 count it.
+   D2    Serious   Separate synchronizers per region release a     One two-stage synchronizer per clock as in    lp-3 synthesis (five stages
                    cycle apart, about one release in 16            the RTL; only the hub's and the lanes' third  kept) and placement (each at
                                                                    stages are kept apart (lp/synth.tcl) and      the centre of its reset pins);
-                                                                   placed at the centre of the reset pins that   lp-1 bench reset runs, reset
-                                                                   each drives (lp/repair.tcl)                   check, equivalence and
-                                                                                                                 recovery (+1.159 ns) pass;
-                                                                                                                 the bypass nets drove 466 fF
-                                                                                                                 (limit 300), now buffered
-                                                                                                                 (not yet routed)
-   D3    Serious   sg13g2_buf_16 at the root presents 15.9 fF,     A root sg13g2_buf_8 (8.0 fF) within 10 um of  ``make lp-pin-check`` on the
-                   and A's clock pins present 0.129 pF and 0.113   each clock pin, the core 6.72 um from the     derivative's views, and
-                   pF, most ``cap_in_*`` pins up to 0.19 pF        west and east die edges, 18.90 um from the    ``lp-pin-check-bad``, which
-                                                                   north and south; each data and reset
-                   (A's views)                                     input drives one sg13g2_buf_1 (2.1 fF) at     fails on A's views;
-                                                                   its pin, held with the pin's net              lp-1: clock pins 9.3 and
-                                                                                                                 9.1 fF, other inputs at most
-                                                                                                                 10 fF but the 137 cap_in pins
-                                                                                                                 (21.5 fF, buffers pushed out
-                                                                                                                 by the fence); not met
+                                                                   placed at the centre of the reset pins that   bench reset runs, reset check,
+                                                                   each drives (lp/repair.tcl)                   equivalence and recovery
+                                                                                                                 (+1.112 ns) pass; the bypass
+                                                                                                                 nets, 466 fF in lp-1, are
+                                                                                                                 buffered and electrical passes
+                                                                                                                 in lp-3.
+   D3    Serious   sg13g2_buf_16 at the root presents 15.9 fF,     A root sg13g2_buf_8 (8.0 fF) within 10 um of  ``make lp-pin-check`` on
+                   and A's clock pins present 0.129 pF and 0.113   each clock pin, the core 6.72 um from the     lp-3's views: clock pins 9.3
+                   pF, most ``cap_in_*`` pins up to 0.19 pF        west and east die edges, 15.12 um from the    and 9.1 fF, data and reset
+                                                                   north and south; each data and reset          inputs at most 5.3 fF, 401
+                   (A's views)                                     input drives one sg13g2_buf_1 (2.1 fF) at     pins equal to A's LEF;
+                                                                   its pin, held with the pin's net              ``lp-pin-check-bad`` fails on
+                                                                                                                 A's views (CI); pin-to-cell
+                                                                                                                 gap 14.32 um at placement
+                                                                                                                 (lp-2).
    D4    Serious   Editing the shared flow scripts changes A and   The derivative's own scripts and settings in  ``make release-inputs`` in CI
                    B, whose databases would no longer repeat       lp/, read from lp/lp.mk into build/lp; the    (122 inputs), with its failing
                    release 1.0's checksums                         checksums of A's and B's 122 stage inputs     case; A's final database
-                                                                   in signoff/release-1.0-inputs.sha256          rebuilt in lp-1 equals
-                                                                                                                 release 1.0's
-   D5    Minor     A shorter insertion moves the registers         The chip balances its tree against the        views/lp and the derivative's
-                   against a chip tree balanced for A's 3.103 ns   derivative's own views, whose clock-tree      section of the integration
-                   (slow) and 1.389 ns (fast)                      arcs the integration notes give beside A's    notes
+                                                                   in signoff/release-1.0-inputs.sha256          rebuilt in lp-1 equals release
+                                                                                                                 1.0's; ``make
+                                                                                                                 release-databases`` compares
+                                                                                                                 A's and B's final databases
+                                                                                                                 with release 1.0's, its
+                                                                                                                 failing case in CI.
+   D5    Minor     A shorter insertion moves the registers         The chip balances its tree against the        views/lp of lp-3 and the
+                   against a chip tree balanced for A's 3.103 ns   derivative's own views, whose clock-tree      derivative's section of the
+                   (slow) and 1.389 ns (fast)                      arcs the integration notes give beside A's    integration notes, with both
+                                                                                                                 views' clock-tree arcs.
    ====  ========  ==============================================  ============================================  ==============================

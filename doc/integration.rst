@@ -269,10 +269,9 @@ keep every cell but their OR2.
 
 ``bahia_cfar-lp`` takes A's slot: the same die, signal pins, pin order,
 port budgets and modes, with the B stepping's function. Its layout is
-its own, and so are its views (views/lp, run lp-1, which is not signed
-off: runs/lp-1.rst). The chip balances its clock tree against these
-views, not A's, since the derivative's registers clock about 1 ns
-earlier. The clock-tree arcs of the two views at the clock pins are
+its own, and so are its views (views/lp, run lp-3: runs/lp-3.rst).
+The chip balances its clock tree against these views, not A's, since
+the derivative's registers clock about 1 ns earlier. The clock-tree arcs of the two views at the clock pins are
 given below, rise and fall.
 
 .. table:: Clock-tree arcs of the Liberty views (ns)
@@ -280,40 +279,41 @@ given below, rise and fall.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   A min_clock_tree_path   A max_clock_tree_path   lp min_clock_tree_path  lp max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     2.612, 2.615            3.304, 3.411            1.731, 1.681            2.257, 2.141
-   clk_core  fast     1.188, 1.174            1.505, 1.551            0.759, 0.748            0.976, 0.943
-   clk_cap   slow     1.048, 1.093            1.278, 1.321            1.410, 1.353            1.611, 1.562
-   clk_cap   fast     0.498, 0.519            0.624, 0.645            0.596, 0.582            0.684, 0.677
+   clk_core  slow     2.612, 2.615            3.304, 3.411            1.932, 1.838            2.223, 2.128
+   clk_core  fast     1.188, 1.174            1.505, 1.551            0.835, 0.802            0.944, 0.923
+   clk_cap   slow     1.048, 1.093            1.278, 1.321            1.592, 1.522            1.667, 1.607
+   clk_cap   fast     0.498, 0.519            0.624, 0.645            0.679, 0.657            0.711, 0.703
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of lp-1 gives a clk_core mean insertion of 2.131 ns
-(slow) and 0.836 ns (fast), with a skew of 0.552 and 0.207 ns and a
-port register spread of 0.149 and 0.048 ns. Each clock pin drives one
+The clock report of lp-3 gives a clk_core mean insertion of 2.174 ns
+(slow) and 0.852 ns (fast), with a skew of 0.305 and 0.104 ns and a
+port register spread of 0.183 and 0.035 ns. Each clock pin drives one
 sg13g2_buf_8 beside it, and the clock pins present 9.3 fF (clk_core)
 and 9.1 fF (clk_cap) at the slow corner. The data, reset and test
-inputs present at most 10 fF, each driving one sg13g2_buf_4 at its pin,
-except the 137 ``cap_in_*`` pins, which present up to 21.5 fF in lp-1.
+inputs present at most 5.3 fF, each driving one sg13g2_buf_1 at its
+pin.
 
-Power in the workload run at the typical corner is 71.7 mW, against
-A's 105.4 mW. The split by group follows.
+Power in the workload run at the typical corner is 72.9 mW in lp-3,
+against A's 105.4 mW. The split by group follows.
 
 .. table:: Power by group, workload run, typical corner (mW)
 
-   ===========================  ======  ======
-   Group                        A       lp-1
-   ===========================  ======  ======
-   Clock buffers, all levels    50.78   17.08
-   Clock gates                   1.05    2.00
-   Registers                    34.96   34.86
-   SRAMs                         6.79    6.79
-   Hold buffers                  1.07    0.78
-   Data logic                   10.76   10.21
-   Total                       105.43   71.71
-   ===========================  ======  ======
+   ===========================  ======  ======  ======
+   Group                        A       lp-1    lp-3
+   ===========================  ======  ======  ======
+   Clock buffers, all levels     50.78   17.08   17.86
+   Clock gates                    1.05    2.00    2.24
+   Registers                     34.96   34.86   35.05
+   SRAMs                          6.79    6.79    6.79
+   Hold buffers                   1.07    0.78    0.50
+   Data logic                    10.76   10.21   10.50
+   Total                        105.43   71.71   72.95
+   ===========================  ======  ======  ======
 
 What differs from A and B at the boundary: the clock-tree arcs and
-the input capacitances above, the port slacks of the views, and the
-supply straps, whose north-south pins lie 13.44 um west of A's in lp-1.
+the input capacitances above and the port slacks of the views. The
+pins, supply pins among them, equal A's LEF in lp-3 (401 pins; lp-1's
+north-south supply pins lay 13.44 um west of A's).
 The function is B's, so the end-of-shot word's bit 15 and the mask
 clamp behave as section 10 gives for B.
 

@@ -39,3 +39,5 @@ release-1.0,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,2119878,60.0,make 
 release-1.0-b,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,,,B ECO in the same run: database equal to eco-b-2's; 82 nets changed all listed; 0 clock nets changed; make signoff-b SIGNOFF PASS (31 passed); XOR 0 of 11 base layers differ; signoff run --release SIGNOFF PASS (32 passed) (release-1.0.rst)
 a-rebuild-1,2026-12-25,c1be8ff,6_final,0.421,0.000,,0.061,0,0,,,A rebuilt from synthesis on another machine: final database equal to release 1.0's (0eb14972...); sign-off power check 105.43 mW split by clock level and group (lp-1.rst)
 lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on the reset bypass nets (466 fF, 2.93 ns slew) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)
+lp-2,2026-12-25,92d336f,6_final,0.573,0.000,2.343,0.080,0,0,,,bahia_cfar-lp second layout: ECO balance of the tree on each routed extraction; clk_core skew 0.456 ns and mean insertion 2.321 ns (clock report); 4 trunk stages; 709 hold buffers; no sign-off run (lp-2.rst)
+lp-3,2026-12-25,214f6cb,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,bahia_cfar-lp signed off: SIGNOFF PASS (29 passed); power 72.9 mW (goal 84); clk_core skew 0.305 ns (sign-off 0.291) and mean insertion 2.174 ns; 684 hold buffers and 2 delay cells; own checks pass; not a clean-clone run (lp-3.rst)

@@ -31,16 +31,16 @@ bahia_cfar-b,timed_endpoints,104888
 bahia_cfar-b,wire_length_um,5.71055e+06
 bahia_cfar-lp,bench_latency_cycles,470
 bahia_cfar-lp,bench_shot_cycles,520
-bahia_cfar-lp,cell_area_um2,1.91671e+06
-bahia_cfar-lp,core_area_um2,4.79846e+06
+bahia_cfar-lp,cell_area_um2,1.91421e+06
+bahia_cfar-lp,core_area_um2,4.84551e+06
 bahia_cfar-lp,die_area_um2,4.96093e+06
 bahia_cfar-lp,excepted_endpoints,12
 bahia_cfar-lp,exceptions,9
-bahia_cfar-lp,hold_slack_ns,0.080022
+bahia_cfar-lp,hold_slack_ns,0.080095
 bahia_cfar-lp,max_delays_ns,18.333
 bahia_cfar-lp,period_ns,8.333
-bahia_cfar-lp,power_mw,71.7113
-bahia_cfar-lp,setup_slack_ns,0.625897
+bahia_cfar-lp,power_mw,72.9461
+bahia_cfar-lp,setup_slack_ns,0.487319
 bahia_cfar-lp,synth_cells,148229
-bahia_cfar-lp,timed_endpoints,106076
-bahia_cfar-lp,wire_length_um,5.43675e+06
+bahia_cfar-lp,timed_endpoints,106469
+bahia_cfar-lp,wire_length_um,5.87289e+06

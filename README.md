@@ -26,7 +26,7 @@ doc/img/clock_tree.png.
 
 Release 1.0 of the block is commit bbbfc2d, which adds
 runs/release-1.0.rst. The commits since add the low-power derivative
-(below) and change none of A's or B's stage inputs. The RTL is frozen
+(below, signed off in run lp-3 but not yet released) and change none of A's or B's stage inputs. The RTL is frozen
 (section 12 of the plan, doc/plan.rst), with one later change that a
 failing bench run called for. The block ships as stepping A and as
 stepping B, a metal-only ECO of A with two egress changes (interface
@@ -151,31 +151,48 @@ Open:
 limits, and a layout of its own with a clock network built by script
 (plan, section 13), in lp/ and build/lp, so that A's and B's stage
 inputs keep their release 1.0 content (`make release-inputs`, in CI).
-Its figures come from run lp-1 (runs/lp-1.rst): the flow of commit
-928e259 run stage by stage in the working copy, not a clean clone, and
-`make signoff-lp` on it. **lp-1 is not signed off: its sign-off run ends
-in SIGNOFF FAIL** (27 checks passed; electrical, the skew goal and the
-committed views failed). Release 1.1 has not been made.
+Its figures come from run lp-3 (runs/lp-3.rst): the flow of commit
+214f6cb from the tree stage on, in a second checkout with its own build
+folder and from lp-2's placed database (same inputs up to placement),
+not a clean clone, and `make signoff-lp CORES=12` on it. **lp-3's
+sign-off run ends in SIGNOFF PASS** (29 checks passed; the lock check is N/A
+in that checkout, which has no lock folder beside it, and `signoff lock`
+passes in this one), and its own checks pass: scan flush, reset check,
+floorplan check, path report, clock report and pin check. It has not run
+with the release bars (`--release`). Release 1.1, one clean-clone run
+that also rebuilds A's and B's release 1.0 databases (`make
+release-1.1`), has not been made.
 
-| Target | Specification | lp-1 | A, release 1.0 |
-|---|---|---|---|
-| Power, workload run, typical corner | at most 84 mW | 71.7 mW (clock network 19.1) | 105.4 mW (51.8) |
-| clk_core setup, slow corner | at least +0.40 ns | +0.626 ns | +0.421 ns |
-| Hold, every mode, fast corner | at least +0.030 ns | +0.080 ns | +0.061 ns |
-| clk_core skew, slow corner | at most 0.40 ns | 0.552 ns (sign-off 0.525), not met | 0.727 ns |
-| clk_core mean insertion, slow corner | at most 2.2 ns | 2.131 ns | 3.26 ns |
-| Hold buffers, tree stage and ECO | fewer than 1,000 | 983 | 3,404 |
-| Clock fanout | at most 8 at every driver | 8 (sign-off; one net also carries an antenna diode, which the check does not count) | met |
-| Clock pins | sg13g2_buf_8 within 10 um, at most 20 fF | 5.9 um; 9.3 and 9.1 fF | 128.9 and 113.3 fF |
-| Data and reset inputs | one cell within 20 um, at most 10 fF | met but the 137 `cap_in` pins: up to 21.5 fF, not met | up to 187.5 fF |
-| Pins and outline | A's | die and signal pins A's; supply straps 13.44 um off A's, not met | \- |
-| IR drop, DRC, LVS, spares, scan | as A | pass; 512 spare groups, 3.98%; 8 chains flush | pass |
+| Target | Specification | lp-3 | lp-1 | A, release 1.0 |
+|---|---|---|---|---|
+| Power, workload run, typical corner | at most 84 mW | 72.9 mW (clock network 20.1) | 71.7 mW (19.1) | 105.4 mW (51.8) |
+| clk_core setup, slow corner | at least +0.40 ns | +0.487 ns | +0.626 ns | +0.421 ns |
+| Hold, every mode, fast corner | at least +0.030 ns | +0.080 ns | +0.080 ns | +0.061 ns |
+| clk_core skew, slow corner | at most 0.40 ns | 0.305 ns (sign-off 0.291) | 0.552 ns (0.525), not met | 0.727 ns |
+| clk_core mean insertion, slow corner | at most 2.2 ns | 2.174 ns | 2.131 ns | 3.26 ns |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 684 and 2 delay cells | 983 | 3,404 |
+| Clock fanout | at most 8 at every driver | 8 (sign-off) | 8 | met |
+| Clock slew at the registers, typical corner | at most 150 ps (sign-off) | 124 ps | 147 ps | met |
+| Clock pins | sg13g2_buf_8 within 10 um, at most 20 fF | 9.3 and 9.1 fF | 9.3 and 9.1 fF | 128.9 and 113.3 fF |
+| Data and reset inputs | one cell within 20 um, at most 10 fF | at most 5.3 fF; 14.32 um at placement (lp-2) | cap_in up to 21.5 fF, not met | up to 187.5 fF |
+| Pins and outline | A's | 401 pins equal to A's LEF | supply straps 13.44 um off, not met | \- |
+| IR drop, DRC, LVS, spares, scan | as A | pass; 512 spare groups, 3.99%; 8 chains flush | pass | pass |
 
-What lp-1 failed and why, and the script changes that follow it, are in
-runs/lp-1.rst and signoff/pending. Those changes have run to placement
-and the tree stage alone, not through routing or sign-off. Release 1.0's power split by clock level and group, from A's
-final database rebuilt with release 1.0's SHA-256, is in the same
-record.
+The run records say what each run changed and found: runs/lp-1.rst
+(first layout, release 1.0's power split), runs/lp-2.rst (the tree
+balanced again on the routed extraction) and runs/lp-3.rst. The three
+attempts at the skew target were lp-1's sizing on wire estimates
+(0.525 ns in sign-off), lp-2's sizing on the routed extraction
+(0.456 ns in the clock report) and lp-3's, with delay cells for the
+earliest groups, three trunk stages and the repair stage (0.291 ns).
+
+Open: release 1.1 itself (one clean-clone run of `make release-1.1`,
+which builds the derivative from synthesis, runs its sign-off and its
+release bars, and rebuilds A's and B's final databases, checked against
+release 1.0's SHA-256 by `make release-databases`), and the run with
+the release bars. lp-3's repair stage was added between its sign-off
+runs, so the clean-clone run is the first to run the committed flow
+from synthesis in one go.
 
 ## Running
 
@@ -208,6 +225,9 @@ record.
   `release-inputs-bad`)
 - the derivative's pin check on A's views and on a LEF with one pin
   moved, which must fail (`make lp-pin-check-bad`)
+- the check of A's and B's final databases against release 1.0's
+  SHA-256 on files of other content, which must fail
+  (`make release-databases-bad`)
 
 The derivative's flow is not in CI, which runs A's flow to placement.
 
@@ -251,7 +271,8 @@ It runs outside CI.
 | `make release` | A and B from one build: each sign-off, then each run with the release bars, one after another |
 | `make release-inputs`, `release-inputs-bad` | A's and B's stage inputs against their release 1.0 checksums, and a copy with one edited script, which must fail |
 | `make lp-synth`, `lp-place`, `lp-cts`, `lp-grt`, `lp-final`, `lp-gds`, `lp-views` | the derivative's stages, GDS and views in build/lp and build/views_lp |
-| `make signoff-lp` | the derivative's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report, pin check |
+| `make signoff-lp` | the derivative's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report (`lp-clock-report`), pin check |
+| `make release-1.1` | release 1.1 on a clean clone: the derivative to GDS, views, `make signoff-lp` and `--release`, beside A's final database and B's ECO, whose SHA-256 `make release-databases` compares with release 1.0's (logs in build/release_1.1) |
 | `make lp-pin-check`, `lp-pin-check-bad` | input pin capacitance and pins against A's, and the same check on A's views, which must fail |
 | `make power-groups-a`, `power-groups-lp`, `power-groups-bad` | sign-off's power split by clock level and group, and a table without one row, which must fail |
 
