@@ -18,9 +18,9 @@ in order:
    settings of commit ef74f5e. Global route ran a second time, before
    detailed routing, once the repair of the scan enable's nets (below)
    was added to lp/grt.tcl.
-2. Two ECO rounds that balance the tree and repair. The final flow
-   report then read +0.0298 ns of hold on ``s_axis_tdata[55]`` (target
-   0.030), so a third round that repairs without balancing was added
+2. Two ECO rounds that balance the tree and repair. A timing run on
+   the final database then read +0.0298 ns of hold on
+   ``s_axis_tdata[55]`` at the fast corner (target 0.030), so a third round that repairs without balancing was added
    (ef74f5e) and run on the second's extraction.
 3. GDS, views and a first sign-off run: SIGNOFF FAIL on clock slew at
    22 register clock pins and one SRAM output over its capacitance
