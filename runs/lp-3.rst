@@ -20,8 +20,9 @@ in order:
    was added to lp/grt.tcl.
 2. Two ECO rounds that balance the tree and repair. A timing run on
    the final database then read +0.0298 ns of hold on
-   ``s_axis_tdata[55]`` at the fast corner (target 0.030), so a third round that repairs without balancing was added
-   (ef74f5e) and run on the second's extraction.
+   ``s_axis_tdata[55]`` at the fast corner (target 0.030), so a third
+   round that repairs without balancing was added (ef74f5e) and run on
+   the second's extraction.
 3. GDS, views and a first sign-off run: SIGNOFF FAIL on clock slew at
    22 register clock pins and one SRAM output over its capacitance
    limit (section "First sign-off run").
