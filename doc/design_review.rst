@@ -191,6 +191,9 @@ The derivative's plan (section 10 of the block plan) was read against
 the released A and B, their run records, flow and RTL, before its flow
 was written. The cases below name the figure of A that fails, the fix
 and the run that shows the result (runs/lp-1.rst to runs/lp-3.rst).
+Release 1.1 (runs/release-1.1.rst) rebuilt lp-3's final database and
+views byte for byte on a clean clone, so each lp-3 figure below is also
+release 1.1's.
 
 .. table:: Derivative review
 

@@ -270,6 +270,9 @@ keep every cell but their OR2.
 ``bahia_cfar-lp`` takes A's slot: the same die, signal pins, pin order,
 port budgets and modes, with the B stepping's function. Its layout is
 its own, and so are its views (views/lp, run lp-3: runs/lp-3.rst).
+It is released as 1.1 (runs/release-1.1.rst), whose clean-clone run
+built the same final database and views as lp-3, byte for byte, so the
+figures of lp-3 below are release 1.1's.
 The chip balances its clock tree against these views, not A's, since
 the derivative's registers clock about 1 ns earlier. The clock-tree arcs of the two views at the clock pins are
 given below, rise and fall.

@@ -41,3 +41,4 @@ a-rebuild-1,2026-12-25,c1be8ff,6_final,0.421,0.000,,0.061,0,0,,,A rebuilt from s
 lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on the reset bypass nets (466 fF, 2.93 ns slew) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)
 lp-2,2026-12-25,92d336f,6_final,0.573,0.000,2.343,0.080,0,0,,,bahia_cfar-lp second layout: ECO balance of the tree on each routed extraction; clk_core skew 0.456 ns and mean insertion 2.321 ns (clock report); 4 trunk stages; 709 hold buffers; no sign-off run (lp-2.rst)
 lp-3,2026-12-25,214f6cb,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,bahia_cfar-lp signed off: SIGNOFF PASS (29 passed); power 72.9 mW (goal 84); clk_core skew 0.305 ns (sign-off 0.291) and mean insertion 2.174 ns; 684 hold buffers and 2 delay cells; own checks pass; not a clean-clone run (lp-3.rst)
+release-1.1,2026-12-26,524c3ee,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,release 1.1 of bahia_cfar-lp: one make release-1.1 on a clean clone; final database equal to lp-3's byte for byte; SIGNOFF PASS (29 passed) and SIGNOFF PASS with --release (31 passed); A's and B's final databases equal release 1.0's (release-1.1.rst)

@@ -24,9 +24,11 @@ doc/img/clock_tree.png.
 
 ## Status
 
-Release 1.0 of the block is commit bbbfc2d, which adds
-runs/release-1.0.rst. The commits since add the low-power derivative
-(below, signed off in run lp-3 but not yet released) and change none of A's or B's stage inputs. The RTL is frozen
+Release 1.1 is the commit that adds runs/release-1.1.rst: the
+low-power derivative bahia_cfar-lp (below) beside A and B of release
+1.0, which is commit bbbfc2d with runs/release-1.0.rst. The commits
+since release 1.0 change none of A's or B's stage inputs, and release
+1.1 rebuilt A's and B's final databases with release 1.0's SHA-256. The RTL is frozen
 (section 12 of the plan, doc/plan.rst), with one later change that a
 failing bench run called for. The block ships as stepping A and as
 stepping B, a metal-only ECO of A with two egress changes (interface
@@ -145,25 +147,30 @@ Open:
 - In the clock report, SRAM group and clock gate names overflow the name
   column, and gate names keep the netlist's escape backslashes.
 
-## Low-power derivative bahia_cfar-lp (release 1.1, in progress)
+## Low-power derivative bahia_cfar-lp (release 1.1)
 
 `bahia_cfar-lp` has the B stepping's function, A's outline, pins and
 limits, and a layout of its own with a clock network built by script
 (plan, section 13), in lp/ and build/lp, so that A's and B's stage
 inputs keep their release 1.0 content (`make release-inputs`, in CI).
-Its figures come from run lp-3 (runs/lp-3.rst): the flow of commit
-214f6cb from the tree stage on, in a second checkout with its own build
-folder and from lp-2's placed database (same inputs up to placement),
-not a clean clone, and `make signoff-lp CORES=12` on it. **lp-3's
-sign-off run ends in SIGNOFF PASS** (29 checks passed; the lock check is N/A
-in that checkout, which has no lock folder beside it, and `signoff lock`
-passes in this one), and its own checks pass: scan flush, reset check,
-floorplan check, path report, clock report and pin check. It has not run
-with the release bars (`--release`). Release 1.1, one clean-clone run
-that also rebuilds A's and B's release 1.0 databases (`make
-release-1.1`), has not been made.
+Its figures come from release-1.1 (runs/release-1.1.rst): one
+uninterrupted `make release-1.1 CORES=12` on a clean clone of commit
+524c3ee with an empty HOME, 2 h 54 min, exit status 0. It built the
+derivative from synthesis to GDS, views and pictures, and beside it A's
+final database and B's ECO, which `make release-databases` found equal
+to release 1.0's. The derivative's final database equals run lp-3's
+byte for byte (runs/lp-3.rst), and its views and pictures equal the
+committed ones, so lp-3's stage figures stand for it.
 
-| Target | Specification | lp-3 | lp-1 | A, release 1.0 |
+**`make signoff-lp` ends in SIGNOFF PASS** (29 checks passed; lock read
+N/A, since the clone had no locked limits beside it until the next
+step), and its own checks pass: scan flush, reset check, floorplan
+check, path report, clock report and pin check. **Release bars:
+`signoff run signoff/bahia_cfar_lp.toml --release` ends in SIGNOFF PASS
+(31 checks passed, lock and record among them)** and lists no check as
+not run.
+
+| Target | Specification | release-1.1 (= lp-3) | lp-1 | A, release 1.0 |
 |---|---|---|---|---|
 | Power, workload run, typical corner | at most 84 mW | 72.9 mW (clock network 20.1) | 71.7 mW (19.1) | 105.4 mW (51.8) |
 | clk_core setup, slow corner | at least +0.40 ns | +0.487 ns | +0.626 ns | +0.421 ns |
@@ -186,13 +193,13 @@ attempts at the skew target were lp-1's sizing on wire estimates
 (0.456 ns in the clock report) and lp-3's, with delay cells for the
 earliest groups, three trunk stages and the repair stage (0.291 ns).
 
-Open: release 1.1 itself (one clean-clone run of `make release-1.1`,
-which builds the derivative from synthesis, runs its sign-off and its
-release bars, and rebuilds A's and B's final databases, checked against
-release 1.0's SHA-256 by `make release-databases`), and the run with
-the release bars. lp-3's repair stage was added between its sign-off
-runs, so the clean-clone run is the first to run the committed flow
-from synthesis in one go.
+Open: none of the derivative's targets. What the passes leave out is
+in runs/release-1.1.rst: the kit's extra DRC rules, DRC and LVS inside
+the SRAMs, 33 compare points of the RTL-to-netlist check that rest on
+random cycles, and glitch power. The repair stage's clock slew bound
+(0.20 ns at the slow corner) is set from lp-3's pins against
+sign-off's 150 ps typical bound; the flow does not time the typical
+corner itself.
 
 ## Running
 
@@ -243,6 +250,10 @@ release-1.0, on a clean clone, the stages took 1 h 34 min from synthesis
 to the GDS on 6 to 12 threads, the views and picture 8 minutes, the
 sign-off run 22 minutes on 14 cores and the own checks about 6 minutes.
 `make release` (A and B, each with its release-bar run) took 3 h 44 min on 14 cores.
+`make release-1.1` took 2 h 54 min with CORES=12 in release-1.1: the
+derivative's flow to views and pictures 2 h 11 min, beside A's final
+database (1 h 43 min) and B's ECO, then `make signoff-lp` 24 min and
+the release-bar run 19 min.
 It runs outside CI.
 
 | Target | What it does |
