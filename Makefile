@@ -69,7 +69,7 @@ early: $(CHECK_ODB)
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
-    release-databases-bad
+    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
@@ -180,6 +180,70 @@ release-inputs-bad:
 release-inputs-list:
 	{ echo "# Inputs of A and B at release 1.0, written by make release-inputs-list"; \
 	  git ls-files -z $(RELEASE_INPUTS) | xargs -0 sha256sum; } > $(RELEASE_INPUTS_LIST)
+
+# --------------------------------------------------------------
+# Release 1.1 inputs and database
+# --------------------------------------------------------------
+
+# The derivative of release 1.1 rebuilds byte for byte only from the
+# inputs it had then: lp/, B's patched tree with its patches, the
+# scripts of A's flow that its stages run, constraints, A's LEF that
+# gives the outline, make files and sign-off configurations. Their
+# checksums stand in signoff/release-1.1-inputs.sha256, written by
+# release-lp-inputs-list from files equal to those of the release run's
+# commit (524c3ee), and every one must still match.
+RELEASE_LP_FLOW        := stage synth scan spares gpl stitch dpl route antenna reroute extract final \
+                          rc_corners views report_paths
+RELEASE_LP_INPUTS      := lp $(STEPPING_B_PARTS) eco/stepping_b.mk $(STEPPING_B_PATCHES) \
+                          $(addprefix flow/,$(addsuffix .tcl,$(RELEASE_LP_FLOW))) \
+                          flow/cell_count.py flow/stream.py flow/fill.py constraints views/bahia_cfar.lef \
+                          scripts flow.mk gds.mk views.mk scan_flush.mk xcheck.mk \
+                          signoff/bahia_cfar_lp.toml signoff/bahia_cfar.limits.toml
+RELEASE_LP_INPUTS_LIST := signoff/release-1.1-inputs.sha256
+RELEASE_LP_DATABASE    := signoff/release-1.1-databases.sha256
+
+.PHONY: release-lp-inputs release-lp-inputs-bad release-lp-inputs-list release-lp-database \
+        release-lp-database-bad
+
+release-lp-inputs:
+	sha256sum --check --strict --quiet $(RELEASE_LP_INPUTS_LIST)
+	@echo "release-lp-inputs: $$(grep -vc '^#' $(RELEASE_LP_INPUTS_LIST)) inputs of the derivative equal release 1.1's"
+
+# One edited script in a copy of the tree must fail the check
+release-lp-inputs-bad:
+	rm -rf build/release_lp_inputs_bad
+	mkdir -p build/release_lp_inputs_bad
+	git ls-files -z $(RELEASE_LP_INPUTS) | xargs -0 cp --parents -t build/release_lp_inputs_bad
+	cp $(RELEASE_LP_INPUTS_LIST) build/release_lp_inputs_bad/
+	echo "set edited 1" >> build/release_lp_inputs_bad/lp/cts.tcl
+	cd build/release_lp_inputs_bad && if sha256sum --check --strict --quiet $(notdir $(RELEASE_LP_INPUTS_LIST)) \
+	  > check.log 2>&1; then echo "release-lp-inputs-bad: the edited script passed"; exit 1; fi
+	grep -q "^lp/cts.tcl: FAILED$$" build/release_lp_inputs_bad/check.log
+	test "$$(grep -c FAILED build/release_lp_inputs_bad/check.log)" = 1
+	@echo "release-lp-inputs-bad: the edited script failed the check, as expected"
+
+# A path that git does not know stops the list
+release-lp-inputs-list:
+	git ls-files --error-unmatch $(RELEASE_LP_INPUTS) > /dev/null
+	{ echo "# Inputs of bahia_cfar-lp at release 1.1, written by make release-lp-inputs-list"; \
+	  git ls-files -z $(RELEASE_LP_INPUTS) | xargs -0 sha256sum; } > $(RELEASE_LP_INPUTS_LIST)
+
+# The derivative's final database against release 1.1's, which needs
+# the built database, so CI runs only the bad case
+release-lp-database:
+	sha256sum --check --strict $(RELEASE_LP_DATABASE)
+
+# The check fails on a database that differs: a copy of the list that
+# names a file of other content
+release-lp-database-bad:
+	rm -rf build/release_lp_database_bad
+	mkdir -p build/release_lp_database_bad/build/lp/flow
+	echo "not a database" > build/release_lp_database_bad/build/lp/flow/6_final.odb
+	cp $(RELEASE_LP_DATABASE) build/release_lp_database_bad/
+	cd build/release_lp_database_bad && if sha256sum --check --strict $(notdir $(RELEASE_LP_DATABASE)) \
+	  > check.log 2>&1; then echo "release-lp-database-bad: a database of other content passed"; exit 1; fi
+	grep -q "^build/lp/flow/6_final.odb: FAILED$$" build/release_lp_database_bad/check.log
+	@echo "release-lp-database-bad: the database of other content failed, as it must"
 
 clean:
 	rm -rf build/flow build/signoff
