@@ -22,6 +22,7 @@ include views.mk
 include eco/stepping_b.mk
 -include eco/layout_b.mk
 include lp/lp.mk
+include hs/hs.mk
 include xor.mk
 include units.mk
 
@@ -69,7 +70,7 @@ early: $(CHECK_ODB)
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
-    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad
+    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad bench-hs hs-tree-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
