@@ -587,3 +587,86 @@ more than A's, and the macros stand at its ends as in A, which keeps the
 corridor centred on the die. The power grid's straps keep A's offsets
 from the die, so the supply pins are A's. Run lp-1 had A's north and
 south margins and A's strap offsets from the core's edges (runs/lp-1.rst).
+
+14. Speed grade
+===============
+
+``bahia_cfar-hs`` runs clk_core at 140 MHz (7.143 ns) in functional
+mode, with the same uncertainty, derates and corners as A. clk_cap stays
+at 100 MHz, scan shift at 25 MHz, and the port budgets keep their values
+in nanoseconds. It starts from the low-power derivative: B's function,
+the scripted clock network, the kept regional reset stages and the
+buffered input pins, in A's outline with A's pins. It has its own
+constraints (hs/constraints), flow folder (hs/, build/hs), RTL patches
+(hs/rtl) and limits (signoff/bahia_cfar_hs.limits.toml, A's with the
+functional clk_core period at 7.143 ns). Scripts that it does not change
+are read from lp/ and flow/ as they are, and the derivative's stage
+inputs keep their release 1.1 content (signoff/release-1.1-inputs.sha256).
+
+14.1 Period budget
+------------------
+
+After 0.25 ns of uncertainty, 6.893 ns remain for clock-to-output,
+logic, wire and setup, each derated by 5% at the slow corner. Every
+endpoint of the derivative under +1.34 ns at 120 MHz therefore misses
++0.15 ns at 140 MHz. The paths to fix were taken from a census of the
+derivative's databases at 7.143 ns by path class (runs/hs-1.rst) before
+any change.
+
+14.2 SRAM clocks
+----------------
+
+The two-port macro's clock-to-output at the slow corner is 6.55 ns at
+its 64 fF output limit and 0.19 ns clock slew, 6.88 ns derated, and the
+scan flop at its pins needs about 0.32 ns of setup. With the macro
+clocked with its registers, the read path lacks about 0.3 ns before any
+wire, and the +0.15 ns target asks for a lead of at least 0.5 ns. Each
+region's SRAM clock pins (A_CLK and B_CLK of the two-port macros, CLK
+of the table, 17 pins) hang on one sg13g2_buf_8 behind the region's top
+distribution buffer, four stages fewer than the registers see below that
+buffer, which gives about 0.7 ns of lead at the slow corner. The tap is
+left out of every balance step. The write side keeps several
+nanoseconds, since the macro's setup is -1.27 to -0.07 ns on address,
+data and mask and +0.3 to +0.6 ns on the enables, and read hold is
+covered by the macro's clock-to-output at the fast corner (at least
+1.8 ns).
+
+14.3 Resets
+-----------
+
+The five regional reset stages are placed at the centre of their reset
+pins as in the derivative. Each spare flop takes the reset net of the
+region nearest to it (the derivative had every spare on one lane's net,
+which failed recovery at 7.143 ns), and buffers left without a load are
+removed. Every region still leaves reset on the same edge, three cycles
+after release.
+
+14.4 RTL patches
+----------------
+
+Five patches apply in name order on B's patched tree. Each keeps the
+function seen at the ports and changes only where a path class breaks
+the period.
+
+.. table:: RTL patches of the speed grade
+
+   ======================  ============================================  ===================================
+   Patch                   Change                                        Path class (runs/hs-1.rst)
+   ======================  ============================================  ===================================
+   01_ingress_credit       A returned credit is spent from the next      Hub credit return, gate enables,
+                           cycle; the credit flag is a register; the     ``s_axis_tvalid``
+                           input slice loads its data in every free
+                           cycle
+   02_fifo_head            Head, empty and full of each FIFO in          Lane FIFO pop
+                           registers
+   03_engine_gate          The engine gate opens during reset through    Clock gate enables
+                           a local register
+   04_target_capture       Target compares for both banks, the bank      Detection capture
+                           bit enabling only the loads
+   05_masker_product       Eight 8x4 partial products, added in the      Masker product
+                           next stage
+   ======================  ============================================  ===================================
+
+The credit loop gets one cycle longer and still fits the 16 credits.
+The shot period and latency of the bench's workload run are unchanged.
+

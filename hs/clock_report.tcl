@@ -262,5 +262,36 @@ foreach line [lrange [lsort -real -decreasing -index 0 $gate_lines] 0 19] {
   puts $report [spread_line [lindex $line 1] [dict get $gate_arrivals [lindex $line 1]]]
 }
 
+# --------------------------------------------------------------
+# SRAM paths with the lead
+# --------------------------------------------------------------
+
+# The lead helps the reads and takes from the write side's setup, and
+# the earlier macro clock moves read hold. Both sides at both corners,
+# in the mode that the flow reads (func).
+proc worst_path {pins corner delay} {
+  set path [lindex [find_timing_paths -to $pins -corner $corner -path_delay $delay -group_path_count 1] 0]
+  if {$path eq ""} {
+    utl::error FLW 66 "no $delay path at the $corner corner to [llength $pins] SRAM pins"
+  }
+  return [format "%8.3f  %s <- %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+set sram_inputs {}
+foreach pattern {*u_macro/?_ADDR* *u_macro/?_DIN* *u_macro/?_BM* *u_macro/?_MEN *u_macro/?_WEN *u_macro/?_REN} {
+  lappend sram_inputs {*}[get_pins -quiet -hierarchical $pattern]
+}
+set read_registers [get_pins -quiet -hierarchical {*u_sram.read_data*_reg/D envelope_table.read_data*_reg/D}]
+if {![llength $sram_inputs] || ![llength $read_registers]} {
+  utl::error FLW 67 "SRAM input pins ([llength $sram_inputs]) or read registers ([llength $read_registers]) not found"
+}
+puts $report ""
+puts $report "SRAM paths, worst slack (ns), func mode"
+puts $report ""
+puts $report "  write side setup, slow: [worst_path $sram_inputs slow max]"
+puts $report "  write side hold, fast:  [worst_path $sram_inputs fast min]"
+puts $report "  read side setup, slow:  [worst_path $read_registers slow max]"
+puts $report "  read side hold, fast:   [worst_path $read_registers fast min]"
+
 close $report
 puts [exec cat $report_dir/${name}_clock.rpt]
