@@ -112,6 +112,23 @@ def main():
               f"{worst['check']:<12} {worst['endpoint']} <- {worst['startpoint']}")
     print(f"  {'total':<22} {total:>5}")
 
+    # Worst endpoint of every class, failing or not, late and early checks
+    # apart, within the dump's window
+    late = ("setup", "output setup", "recovery")
+    print(f"\nWorst endpoint by class{arguments.title}, late checks (setup, recovery) and early checks "
+          f"(hold, removal) apart, every mode and corner\n")
+    print(f"  {'class':<22} {'late':>8} {'early':>8}  worst late endpoint <- startpoint")
+    for name, _ in CLASSES:
+        members = [row for row in rows if classify(row) == name]
+        late_rows = [row for row in members if row["check"] in late]
+        early_rows = [row for row in members if row["check"] not in late]
+        late_worst = min(late_rows, key=lambda row: row["slack"]) if late_rows else None
+        early_worst = min(early_rows, key=lambda row: row["slack"]) if early_rows else None
+        late_text = f"{late_worst['slack']:8.3f}" if late_worst else f"{'-':>8}"
+        early_text = f"{early_worst['slack']:8.3f}" if early_worst else f"{'-':>8}"
+        where = f"  {late_worst['endpoint']} <- {late_worst['startpoint']}" if late_worst else ""
+        print(f"  {name:<22} {late_text} {early_text}{where}")
+
 
 if __name__ == "__main__":
     main()
