@@ -15,3 +15,8 @@ export HS_FIX_CLOCK_SLEW = 0.20
 # The SRAMs' outputs are limited to 64 fF at the slow corner. An output
 # over 60 fF gets a buffer at its pin (lp-3: 65.6 fF on one).
 export HS_FIX_MACRO_CAP  = 0.060
+
+# SRAM inputs are held below their slew limit with room for sign-off's
+# own extraction, which read hs-2's envelope_table A_DIN[6] at 0.603 ns
+# (limit 0.595 ns at the slow corner)
+export HS_FIX_MACRO_SLEW = 0.50

@@ -19,6 +19,18 @@
 #   envelope_table A_DOUT[2], 65.6 fF), which the resizer's repair does
 #   not buffer. A macro output whose net exceeds HS_FIX_MACRO_CAP (pF,
 #   slow corner) gets a buffer beside its pin that takes over the net.
+# - A register held in reset while the reset pins are inactive (hs-2:
+#   the 512 spare flops, whose RESET_B the repair stage had joined to
+#   the regional stages' outputs, which are inverted where the region's
+#   tree starts with an inverter, so every clk_core scan chain failed
+#   its flush). With test_mode and the reset pins held at 1, every
+#   RESET_B pin must read 1; one that reads 0 joins the net of the
+#   nearest register reset pin that does.
+# - An SRAM input over its slew limit at the slow corner (hs-2:
+#   envelope_table A_DIN[6] at 0.603 ns in sign-off, limit 0.595 ns,
+#   driven by a size-1 pin register). The driver of a macro input whose
+#   slew exceeds HS_FIX_MACRO_SLEW (ns, slow corner, on this stage's
+#   extraction) is made one size stronger until it does not.
 
 source flow/stage.tcl
 source flow/reroute.tcl
@@ -41,6 +53,55 @@ remove_fillers
 global_route -start_incremental
 set cells [lock_placed_cells]
 set block [ord::get_db_block]
+
+# --------------------------------------------------------------
+# Registers held in reset
+# --------------------------------------------------------------
+
+set_case_analysis 1 [get_ports {test_mode rst_core_n rst_cap_n}]
+set held {}
+set free_resets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  set tied [expr {$driver ne "NULL" && [string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
+  switch [sta::pin_sim_logic_value [get_pins [$iterm getName]]] {
+    0       { lappend held $iterm }
+    1       { if {!$tied} { lappend free_resets $iterm } }
+    default { utl::error FLW 85 "[$iterm getName] is not constant with the reset pins held inactive" }
+  }
+}
+foreach iterm $held {
+  if {![string match spare_* [[$iterm getInst] getName]]} {
+    utl::error FLW 86 "[$iterm getName] of a design register is held in reset with the reset pins inactive"
+  }
+}
+unset_case_analysis [get_ports {test_mode rst_core_n rst_cap_n}]
+set_case_analysis 0 [get_ports test_mode]
+foreach iterm $held {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach other $free_resets {
+    lassign [[$other getInst] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  # The old net's driver is released too, so that the old net is routed
+  # again without the pin
+  set old_driver [[$iterm getNet] getFirstOutput]
+  $iterm disconnect
+  $iterm connect [$nearest getNet]
+  foreach inst [list [$iterm getInst] [expr {$old_driver eq "NULL" ? "" : [$old_driver getInst]}]] {
+    if {$inst eq ""} continue
+    $inst setPlacementStatus PLACED
+    dict unset cells [$inst getName]
+  }
+}
+puts "fix: [llength $held] registers held in reset joined to a free reset net"
 
 # --------------------------------------------------------------
 # Clock slew at the tree's loads
@@ -110,6 +171,49 @@ foreach inst [$block getInsts] {
 puts "fix: $macro_buffers macro outputs buffered"
 
 # --------------------------------------------------------------
+# Macro inputs over their slew limit
+# --------------------------------------------------------------
+
+# The next size of a cell's own family (sg13g2_sdfrbpq_1 to _2, a buffer
+# from _1 up), or "" where the library has none
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} { return "" }
+  foreach next {2 4 8 16} {
+    if {$next <= $size} continue
+    set candidate [[ord::get_db] findMaster ${family}_$next]
+    if {$candidate ne "NULL"} { return $candidate }
+  }
+  return ""
+}
+
+set slew_bound $::env(HS_FIX_MACRO_SLEW)
+set input_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [get_pins [$iterm getName]]
+    while {[get_property $pin slew_max] > $slew_bound} {
+      set driver_inst [$driver getInst]
+      set master [stronger_master [$driver_inst getMaster]]
+      if {$master eq ""} {
+        utl::error FLW 84 "[$iterm getName]: slew [format %.3f [get_property $pin slew_max]] ns behind [$driver_inst getName] at its largest size"
+      }
+      $driver_inst swapMaster $master
+      $driver_inst setPlacementStatus PLACED
+      dict unset cells [$driver_inst getName]
+      dict set input_drivers [$driver_inst getName] [$master getName]
+      puts [format "fix: %s at %.3f ns, driver %s now %s" [$iterm getName] [get_property $pin slew_max] \
+        [$driver_inst getName] [$master getName]]
+    }
+  }
+}
+puts "fix: [dict size $input_drivers] drivers of macro inputs made stronger"
+
+# --------------------------------------------------------------
 # Hold after the stronger tree cells
 # --------------------------------------------------------------
 
@@ -141,7 +245,9 @@ lassign [antenna_rounds $markers $report_dir/5_4_fix_drc.rpt $report_dir/5_4_fix
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
-set stage_notes [list "leaves made stronger for clock slew" [dict size $stronger] \
-  "macro outputs buffered" $macro_buffers "nets routed again" $nets \
+set stage_notes [list "registers held in reset joined" [llength $held] \
+  "leaves made stronger for clock slew" [dict size $stronger] \
+  "macro outputs buffered" $macro_buffers "macro input drivers made stronger" [dict size $input_drivers] \
+  "nets routed again" $nets \
   "router markers" $markers "antenna nets" $antennas "antenna rounds" $rounds]
 finish_stage 5_4_eco

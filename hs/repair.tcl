@@ -190,9 +190,12 @@ proc pin_centre {pins} {
   return [list [expr {round($x_sum / [llength $pins])}] [expr {round($y_sum / [llength $pins])}]]
 }
 
-# Spare flops join the region nearest to them. The spare groups cover the
-# whole die, and all of them had come onto one lane's reset net (lp:
-# recovery -0.078 ns at 7.143 ns on a spare 2.5 mm from its stage).
+# Spare flops join the region nearest to them, on the net of that
+# region's register reset pin nearest to them. The spare groups cover
+# the whole die, and all of them had come onto one lane's reset net
+# (lp: recovery -0.078 ns at 7.143 ns on a spare 2.5 mm from its
+# stage). A region's pins can stand behind an inverter of its tree, so
+# a spare takes a register pin's own net and never the stage's output.
 set centres {}
 set spares {}
 set stage_pins {}
@@ -221,7 +224,16 @@ foreach pin $spares {
     }
     incr index
   }
-  set net [[output_iterm [lindex $stages $best 1]] getNet]
+  set nearest ""
+  foreach own [lindex $stage_pins $best] {
+    lassign [[$own getInst] getLocation] own_x own_y
+    set distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $own
+      set nearest_distance $distance
+    }
+  }
+  set net [$nearest getNet]
   if {[$pin getNet] ne $net} {
     $pin disconnect
     $pin connect $net
