@@ -42,3 +42,6 @@ lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_c
 lp-2,2026-12-25,92d336f,6_final,0.573,0.000,2.343,0.080,0,0,,,bahia_cfar-lp second layout: ECO balance of the tree on each routed extraction; clk_core skew 0.456 ns and mean insertion 2.321 ns (clock report); 4 trunk stages; 709 hold buffers; no sign-off run (lp-2.rst)
 lp-3,2026-12-25,214f6cb,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,bahia_cfar-lp signed off: SIGNOFF PASS (29 passed); power 72.9 mW (goal 84); clk_core skew 0.305 ns (sign-off 0.291) and mean insertion 2.174 ns; 684 hold buffers and 2 delay cells; own checks pass; not a clean-clone run (lp-3.rst)
 release-1.1,2026-12-26,524c3ee,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,release 1.1 of bahia_cfar-lp: one make release-1.1 on a clean clone; final database equal to lp-3's byte for byte; SIGNOFF PASS (29 passed) and SIGNOFF PASS with --release (31 passed); A's and B's final databases equal release 1.0's (release-1.1.rst)
+hs-1,2026-12-26,working copy,5_1_grt,-0.253,-0.253,2.471,0.045,0,,1913468,54.7,bahia_cfar-hs first placement: B's tree without RTL patches at 7.143 ns; SRAM tap three stages shorter; census of the derivative at 7.143 ns by class; repair and later stages started by hand (hs-1.rst)
+hs-2,2026-12-26,7b955f4,6_final,0.376,0.000,2.064,0.080,0,0,1942371,55.3,bahia_cfar-hs with five RTL patches and the SRAM tap: census with no failing endpoint; SIGNOFF FAIL (electrical: one SRAM input slew; rebuilt: views not committed); scan flush failed on 7 chains (spares held in reset) (hs-2.rst)
+hs-3,2026-12-26,048ee53,6_final,0.383,0.000,2.065,0.076,,0,,,hs-2's ECO rounds with the fix stage joining 512 spares to free reset nets: recovery -3.466 ns; not signed off (hs-2.rst section 6)
