@@ -18,7 +18,7 @@ proc draw_placement {} {
     gui::set_display_controls "Layers/TopMetal2" visible false
   } elseif {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
-    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Nets/Clock" visible false
     gui::set_display_controls "Layers/TopMetal1" visible false
     gui::set_display_controls "Layers/TopMetal2" visible false
   } else {
@@ -70,7 +70,10 @@ proc draw_clock_levels {} {
     if {$level eq ""} {
       utl::error FLW 90 "clock net [$net getName] has a driver of no known tree level"
     }
-    select -type Net -name [$net getName] -highlight [dict get $groups $level]
+    # Leaf wires would cover the die, so the leaves show as cells only
+    if {$level ne "leaf"} {
+      select -type Net -name [$net getName] -highlight [dict get $groups $level]
+    }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       select -type Inst -name [[$driver getInst] getName] -highlight [dict get $groups $level]
