@@ -249,32 +249,34 @@ release 1.1's.
 The speed grade's plan (section 14 of the block plan) was read against
 the low-power derivative's records, flow and RTL and the SRAM views
 before its flow was written. The cases below give the figure that
-fails, the fix and the run that shows the result (runs/hs-1.rst to
-runs/hs-3.rst). Release 1.2, the clean-clone run, has not been made, so
-no figure below is a release figure yet.
+fails, the fix and the run that shows the result (runs/hs-1.rst,
+runs/hs-2.rst and runs/hs-4.rst). Release 1.2, the clean-clone run, has
+not been made, so no figure below is a release figure yet.
 
 .. table:: Speed grade review
 
    ====  ========  ==============================================  ============================================  ==============================
    Id    Severity  Failing case                                    Fix                                           Covered by
    ====  ========  ==============================================  ============================================  ==============================
-   H1    Serious   Recovery reads -0.078 ns at 7.143 ns on the     Recovery joins setup at +0.15 ns in every     hs-3 sign-off: recovery and
-                   derivative's final database, on spare flops     mode; each spare flop takes a register reset  removal in every mode and
-                   up to 2.5 mm from lane 3's reset stage, which   net of its nearest region (hs/repair.tcl);    corner (slack items); census
-                   drove every spare                               the regional stages stay at the centre of     of hs-2: recovery +1.078 ns,
-                                                                   their pins; the fix stage joins any register  removal +0.176 ns; bench reset
-                                                                   held in reset to a free reset net             runs, reset check and
-                                                                                                                 equivalence pass; scan flush
-                                                                                                                 of hs-3 on every chain.
+   H1    Serious   Recovery reads -0.078 ns at 7.143 ns on the     Recovery joins setup at +0.15 ns in every     hs-4 sign-off: recovery and
+                   derivative's final database, on spare flops     mode; each spare flop takes a register reset  removal pass in every mode and
+                   up to 2.5 mm from lane 3's reset stage, which   net of its nearest region (hs/repair.tcl);    corner; census of hs-4:
+                   drove every spare                               the regional stages stay at the centre of     recovery +1.082 ns, removal
+                                                                   their pins; the fix stage joins any register  +0.156 ns; bench reset runs,
+                                                                   held in reset to a free reset net             reset check and equivalence
+                                                                                                                 pass; scan flush on all 8
+                                                                                                                 chains. hs-2's spares on an
+                                                                                                                 inverted net failed 7 chains.
    H2    Serious   The list of speed paths was A's: the rank       A census by path class of the derivative's    runs/hs-1.rst sections 1 to 3;
-                   update has no stage left, and the derivative's  placed (ideal clocks) and final databases at  census of hs-2's final
-                   +0.487 ns becomes -0.703 ns at 7.143 ns, on     7.143 ns before any change; five RTL patches  database with no failing
-                   the lane FIFO pop                               on their causes (hs/rtl); the rank update     endpoint in any class; rank
-                                                                   measured first (+0.877 ns with ideal clocks)  update +1.073 ns.
-   H3    Serious   The SRAM read path fails with balanced clocks:  The 17 SRAM clock pins hang on one            Clock report of hs-2: lead
-                   6.88 ns derated clock-to-output, -0.346 ns on   sg13g2_buf_8 behind each region's top         0.77 to 0.97 ns (slow); read
-                   the derivative at 7.143 ns                      distribution buffer, four stages fewer than   setup +0.416 ns, read hold
-                                                                   the registers, left out of every balance      +1.377 ns, write setup +4.545
+                   update has no stage left, and the derivative's  placed (ideal clocks) and final databases at  censuses of hs-2's and hs-4's
+                   +0.487 ns becomes -0.703 ns at 7.143 ns, on     7.143 ns before any change; five RTL patches  final databases with no
+                   the lane FIFO pop                               on their causes (hs/rtl); the rank update     failing endpoint in any class;
+                                                                   measured first (+0.877 ns with ideal clocks)  rank update +1.055 ns, setup
+                                                                                                                 +0.274 ns in hs-4's sign-off.
+   H3    Serious   The SRAM read path fails with balanced clocks:  The 17 SRAM clock pins hang on one            Clock report of hs-4: lead
+                   6.88 ns derated clock-to-output, -0.346 ns on   sg13g2_buf_8 behind each region's top         0.71 to 1.03 ns (slow); read
+                   the derivative at 7.143 ns                      distribution buffer, four stages fewer than   setup +0.371 ns, read hold
+                                                                   the registers, left out of every balance      +1.359 ns, write setup +4.565
                                                                    step (hs/cts.tcl, hs/balance.tcl)             ns, write hold +0.080 ns; no
                                                                                                                  SRAM output buffered.
    H4    Serious   Nothing guarded the derivative's rebuild, and   Checksum lists of the derivative's 123 stage  ``make release-lp-inputs`` in

@@ -45,3 +45,4 @@ release-1.1,2026-12-26,524c3ee,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,
 hs-1,2026-12-26,working copy,5_1_grt,-0.253,-0.253,2.471,0.045,0,,1913468,54.7,bahia_cfar-hs first placement: B's tree without RTL patches at 7.143 ns; SRAM tap three stages shorter; census of the derivative at 7.143 ns by class; repair and later stages started by hand (hs-1.rst)
 hs-2,2026-12-26,7b955f4,6_final,0.376,0.000,2.064,0.080,0,0,1942371,55.3,bahia_cfar-hs with five RTL patches and the SRAM tap: census with no failing endpoint; SIGNOFF FAIL (electrical: one SRAM input slew; rebuilt: views not committed); scan flush failed on 7 chains (spares held in reset) (hs-2.rst)
 hs-3,2026-12-26,048ee53,6_final,0.383,0.000,2.065,0.076,,0,,,hs-2's ECO rounds with the fix stage joining 512 spares to free reset nets: recovery -3.466 ns; not signed off (hs-2.rst section 6)
+hs-4,2026-12-26,048ee53,6_final,0.274,0.000,2.316,0.077,0,0,1942587,55.3,bahia_cfar-hs signed off in the working copy: SIGNOFF PASS (30 passed); power 85.0 mW (goal 100); clk_core skew 0.157 ns (sign-off 0.150) and mean insertion 2.176 ns; SRAM pins 0.71 to 1.03 ns early; 322 hold buffers and 2 delay cells; census with no failing endpoint; own checks pass; not a clean-clone run (hs-4.rst)

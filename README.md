@@ -24,6 +24,11 @@ doc/img/clock_tree.png.
 
 ## Status
 
+Release 1.2 is in preparation: the speed grade bahia_cfar-hs at 140 MHz
+(below) has its flow, RTL patches and sign-off configuration, and run
+hs-4 of it was made in the working copy. Its clean-clone release run
+has not been made, so releases 1.0 and 1.1 are the released ones.
+
 Release 1.1 is the commit that adds runs/release-1.1.rst: the
 low-power derivative bahia_cfar-lp (below) beside A and B of release
 1.0, which is commit bbbfc2d with runs/release-1.0.rst. The commits
@@ -201,6 +206,63 @@ random cycles, and glitch power. The repair stage's clock slew bound
 sign-off's 150 ps typical bound; the flow does not time the typical
 corner itself.
 
+## Speed grade bahia_cfar-hs (release 1.2, not yet released)
+
+`bahia_cfar-hs` runs clk_core at 140 MHz (7.143 ns) with B's function,
+the derivative's clock network and A's outline and pins (plan, section
+14). It has its own constraints, settings, RTL patches and scripts in
+hs/, its own build folder (build/hs) and its own limits
+(signoff/bahia_cfar_hs.limits.toml), and reads the derivative's and A's
+unchanged scripts, so the derivative's stage inputs keep their release
+1.1 content (`make release-lp-inputs`, in CI). Its figures come from run
+hs-4 (runs/hs-4.rst): the speed grade's flow of commit 048ee53 in the
+working copy, from the placement repair stage on (synthesis to global
+placement are hs-2's, with the same inputs), and `make signoff-hs
+CORES=12` on it. It is not a clean-clone run; release 1.2 has not been
+made.
+
+**`make signoff-hs` ends in SIGNOFF PASS** (30 checks passed; frozen,
+levels, faults and record had nothing to judge), and its own checks pass:
+scan flush on all 8 chains, reset check, floorplan check, path report,
+clock report and pin check. The release-bar run (`--release`) has not
+been made for the speed grade.
+
+| Target | Specification | hs-4 | Derivative, release 1.1 |
+|---|---|---|---|
+| clk_core setup and recovery, slow corner, 7.143 ns, every mode | at least +0.15 ns | setup +0.274 ns, recovery +1.082 ns | -0.703 and -0.078 ns at 7.143 ns (census) |
+| Hold, removal and output hold, fast corner, every mode | at least +0.030 ns | hold +0.077 ns, removal +0.156 ns, output hold +0.124 ns | +0.080 ns hold at 8.333 ns |
+| Masker write data and FIFO input reserves | at least 0.6 ns | 1.989 and 2.434 ns | 2.654 and 3.856 ns at 8.333 ns |
+| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns, SRAM pins apart | 0.157 ns (sign-off 0.150) and 2.176 ns; the 17 SRAM pins 0.71 to 1.03 ns early | 0.305 and 2.174 ns |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 322 and 2 delay cells | 684 and 2 delay cells |
+| Power, workload run, typical corner | at most 100 mW | 85.0 mW (clock network 23.1) | 72.9 mW at 120 MHz |
+| Shot period and latency | at most 1,024 and 1,000 cycles | 520 and 470 cycles | 520 and 470 cycles |
+| Clock fanout and slew | 8 at every driver; 150 ps at typical | electrical passes; 123.7 ps | 124.2 ps |
+| Pins and pin capacitance | A's pins; clocks at most 20 fF, inputs at most 10 fF | 401 pins equal to A's LEF; 9.4 and 9.2 fF, inputs at most 5.5 fF | 9.3 and 9.1 fF, at most 5.3 fF |
+| Spares and scan | at least 2%, every cell within 100 um; 8 chains | 512 groups, 3.93%; 8 chains flush at 25 MHz | 512 groups, 3.99%; 8 chains |
+| IR drop, DRC, LVS, routing | at most 3% per rail; clean | 0.181%; DRC and density clean, LVS 11 of 11, 0 markers | 0.176%; clean |
+| Port skew | registers on port paths near the mean | 0.082 ns | 0.174 ns |
+| Bench, gate level, equivalence, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass (16 bench and 24 gate-level runs); 98.78% lines, 96.90% branches; 27 of 30 and 19 of 20 | pass |
+
+The census of failing endpoints by path class (`make hs-census`) found
+366 endpoints under the targets on the derivative's final database at
+7.143 ns and none on hs-2's and hs-4's (runs/hs-1.rst, runs/hs-2.rst,
+runs/hs-4.rst). Five RTL patches on B's tree (hs/rtl) and the SRAM clock
+tap removed their causes; the rank update needed no redesign.
+
+Open:
+
+- Release 1.2, one uninterrupted `make release-1.2` on a clean clone with
+  the locked limits beside it, and the speed grade's release-bar run.
+  The speed grade's figures above are hs-4's and will be replaced by the
+  release run's.
+- What the passes leave out, from the sign-off run's notes: the kit's
+  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 51,893 compare
+  points of the RTL-to-netlist check that rest on random cycles, and
+  glitch power.
+- The reset synchronizer's output is not held to Metal4 and Metal5:
+  the flow's global router takes a layer range for clock nets only.
+  Recovery has 1.082 ns, so the release leg is not at risk.
+
 ## Running
 
 `make ci` is the test command. It runs what a landing must pass:
@@ -235,8 +297,17 @@ corner itself.
 - the check of A's and B's final databases against release 1.0's
   SHA-256 on files of other content, which must fail
   (`make release-databases-bad`)
+- the derivative's 123 stage inputs against their release 1.1
+  checksums, a copy with one edited script, which must fail, and the
+  check of its final database on a file of other content, which must
+  fail (`make release-lp-inputs`, `release-lp-inputs-bad`,
+  `release-lp-database-bad`)
+- the speed grade's bench on its patched tree at 7.143 ns (`make
+  bench-hs`), and the check that every patch in hs/rtl fails to apply a
+  second time (`hs-tree-bad`)
 
-The derivative's flow is not in CI, which runs A's flow to placement.
+The derivative's and the speed grade's flows are not in CI, which runs
+A's flow to placement.
 
 .ci/run calls it on a clean clone with an empty HOME.
 
@@ -285,7 +356,13 @@ It runs outside CI.
 | `make signoff-lp` | the derivative's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report (`lp-clock-report`), pin check |
 | `make release-1.1` | release 1.1 on a clean clone: the derivative to GDS, views, `make signoff-lp` and `--release`, beside A's final database and B's ECO, whose SHA-256 `make release-databases` compares with release 1.0's (logs in build/release_1.1) |
 | `make lp-pin-check`, `lp-pin-check-bad` | input pin capacitance and pins against A's, and the same check on A's views, which must fail |
-| `make power-groups-a`, `power-groups-lp`, `power-groups-bad` | sign-off's power split by clock level and group, and a table without one row, which must fail |
+| `make power-groups-a`, `power-groups-lp`, `power-groups-hs`, `power-groups-bad` | sign-off's power split by clock level and group, and a table without one row, which must fail |
+| `make release-lp-inputs`, `release-lp-database` | the derivative's stage inputs and final database against release 1.1's checksums |
+| `make hs-tree`, `bench-hs`, `hs-tree-bad` | the speed grade's patched tree (B's tree with hs/rtl), its bench, and the check that no patch applies twice |
+| `make hs-census` | endpoints under the speed grade's targets at 7.143 ns by path class, on the derivative's final database or `CENSUS_ODB` |
+| `make hs-place`, `hs-cts`, `hs-grt`, `hs-final`, `hs-gds`, `hs-views`, `hs-picture` | the speed grade's stages, GDS, views in build/views_hs and pictures |
+| `make signoff-hs` | the speed grade's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report (`hs-clock-report`), pin check |
+| `make release-1.2` | release 1.2 on a clean clone: the speed grade to GDS, views and pictures beside a rebuild of the derivative, whose final database must equal release 1.1's, then `make signoff-hs` and `--release` (logs in build/release_1.2) |
 
 A stage is redone when the content of one of its inputs changes, not its
 date.
@@ -309,10 +386,11 @@ date.
 | constraints/ | SDC of the func, shift and capture modes |
 | flow/ | synthesis script, flow settings, the Tcl stages, GDS stream and fill |
 | scripts/ | floorplan check, scan flush and reset check scripts |
-| signoff/ | sign-off configurations of A, B and the derivative, the checksums of A's and B's release 1.0 inputs, the specification's locked limits and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
+| signoff/ | sign-off configurations of A, B, the derivative and the speed grade, the checksums of A's and B's release 1.0 inputs and of the derivative's release 1.1 inputs and final database, the specification's locked limits (A's and the speed grade's) and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
 | tests/cases/ | bench cases and the failing inputs of the project's checks |
 | eco/ | B stepping: RTL and bench patches, the patched-tree make file and the metal-only ECO |
-| views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, and of the derivative's run lp-1 in views/lp, written by `make lp-views` |
+| views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, of the derivative's release 1.1 in views/lp, written by `make lp-views`, and of the speed grade's run hs-4 in views/hs, written by `make hs-views` |
 | lp/ | the derivative's make file, settings and the scripts it changes: synthesis, floorplan, power grid, placement repair, clock tree, global route, ECO, pictures, pin check. The floorplan, grid, repair, global route, ECO and picture scripts and the settings are copies of A's with the derivative's changes, since A's own keep their release 1.0 content |
+| hs/ | the speed grade's make file, constraints (hs/constraints, clk_core at 7.143 ns), settings, RTL patches on B's tree (hs/rtl) and the scripts it changes: placement repair, clock tree with the SRAM tap, balance, ECO, fix stage, views, clock report, pictures and the census of failing endpoints by class. It reads the derivative's synthesis, floorplan, power grid and global route scripts from lp/ and A's other stages from flow/, unchanged |
 | doc/ | plan, interface specification, integration notes and review table |
 | runs/ | runs table and run records |
