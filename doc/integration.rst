@@ -320,7 +320,80 @@ north-south supply pins lay 13.44 um west of A's).
 The function is B's, so the end-of-shot word's bit 15 and the mask
 clamp behave as section 10 gives for B.
 
-13. Open items
+13. Speed grade
+===============
+
+``bahia_cfar-hs`` takes A's slot: the same die, signal and supply pins,
+pin order and modes as A and the derivative, with the B stepping's
+function and clk_core at 140 MHz (7.143 ns). Its layout and views are
+its own (views/hs, run hs-4: runs/hs-4.rst). Release 1.2, the clean-clone
+run that will build the speed grade again, has not been made, so the
+figures below are hs-4's.
+
+The port budgets keep their values in nanoseconds, so the neighbours
+meet the same delays as at 120 MHz and the block keeps less inside.
+The correlator's data must reach the pins within 3.3 ns of the mean
+clock arrival at the block's registers, which leaves the block
+3.593 ns (7.143 ns less 3.3 ns and 0.25 ns of uncertainty) to a
+register, and ``s_axis_tready`` is valid at the pin within that much of
+the edge. The egress data and ``m_axis_tvalid`` are valid at most 2.943 ns
+after the edge (7.143 ns less 4.2 ns), and the packer gets the 4.2 ns
+for its wire and setup, with ``m_axis_tready`` due at the pins within
+4.2 ns of the edge. The scan budget in func mode is a quarter of the
+period, 1.786 ns, and the ``rst_core_n`` bound is 7.143 ns. Shift and
+capture keep their 40 ns period and 10 ns budgets.
+
+The chip balances its clock tree against the speed grade's views. The
+clock-tree arcs of the derivative's and the speed grade's views at the
+clock pins are given below, rise and fall (A's are in section 12). The
+speed grade's minimum clk_core arc is the SRAM tap's, since the 17 SRAM
+clock pins are clocked 0.71 to 1.03 ns before the registers' mean at
+the slow corner (0.25 to 0.36 ns at the fast corner) to fit the macros'
+read time. The registers arrive as the clock report below gives.
+
+.. table:: Clock-tree arcs of the Liberty views (ns)
+
+   ========  =======  ======================  ======================  ======================  ======================
+   Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  hs min_clock_tree_path  hs max_clock_tree_path
+   ========  =======  ======================  ======================  ======================  ======================
+   clk_core  slow     1.932, 1.838            2.223, 2.128            1.069, 1.067            2.118, 2.037
+   clk_core  fast     0.835, 0.802            0.944, 0.923            0.509, 0.519            0.936, 0.920
+   clk_cap   slow     1.592, 1.522            1.667, 1.607            1.524, 1.469            1.601, 1.520
+   clk_cap   fast     0.679, 0.657            0.711, 0.703            0.651, 0.629            0.680, 0.675
+   ========  =======  ======================  ======================  ======================  ======================
+
+The clock report of hs-4 gives a clk_core mean insertion of 2.176 ns
+(slow) and 0.849 ns (fast) at the registers, with a skew of 0.157 and
+0.097 ns and a port register spread of 0.074 and 0.044 ns. As in the
+derivative, each clock pin drives one sg13g2_buf_8 beside it. The clock
+pins present 9.4 fF (clk_core) and 9.2 fF (clk_cap) at the slow corner,
+and the data, reset and test inputs at most 5.5 fF.
+
+Power in the workload run at the typical corner is 85.0 mW, against
+the derivative's 72.9 mW at 120 MHz and A's 105.4 mW. Every group but
+the hold buffers grows by about the ratio of the clocks (1.17). The
+split by group follows
+(``make power-groups-hs``, sign-off's power check alone on hs-4).
+
+.. table:: Power by group, workload run, typical corner (mW)
+
+   ===========================  ======  ======
+   Group                        lp-3    hs-4
+   ===========================  ======  ======
+   Clock buffers, all levels     17.86   20.54
+   Clock gates                    2.24    2.59
+   Registers                     35.05   41.44
+   SRAMs                          6.79    7.92
+   Hold buffers                   0.50    0.25
+   Data logic                    10.50   12.27
+   Total                         72.95   85.02
+   ===========================  ======  ======
+
+What differs from the derivative at the boundary: the clk_core period,
+the clock-tree arcs and the port slacks of the views. The pins equal A's
+LEF (401 pins), and the function is B's.
+
+14. Open items
 ==============
 
 The following items are open at hand-off:
