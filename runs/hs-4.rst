@@ -189,3 +189,27 @@ clean-clone release run, which is release 1.2's. What the passes leave
 out is in the sign-off notes: the kit's extra DRC rules, DRC and LVS
 inside the SRAMs, 33 of 51,893 compare points that rest on random
 cycles, and glitch power.
+
+6. Power by group
+=================
+
+``make power-groups-hs CORES=8`` ran sign-off's power check alone on
+hs-4's final database and split its instance table by group; the groups
+add up to the check's 85.02 mW. The split is listed below beside the
+derivative's at 120 MHz (lp-3, equal to release 1.1).
+
+.. code-block:: text
+
+   group                        lp-3 (mW)   hs-4 (mW)   hs-4 cells
+   clock cells, all levels        17.86       20.54        3,929
+   clock gates                     2.24        2.59          917
+   registers                      35.05       41.44       17,166
+   SRAMs                           6.79        7.92            9
+   hold buffers                    0.50        0.25          324
+   data logic                     10.50       12.27       87,315
+   total                          72.95       85.02
+
+Every group but the hold buffers grows by about the ratio of the clocks
+(140 to 120 MHz, 1.17), since the workload run at 7.143 ns keeps the
+same activity per cycle. The clock network (cells and gates) takes
+23.14 mW.
