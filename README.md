@@ -391,6 +391,6 @@ date.
 | eco/ | B stepping: RTL and bench patches, the patched-tree make file and the metal-only ECO |
 | views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, of the derivative's release 1.1 in views/lp, written by `make lp-views`, and of the speed grade's run hs-4 in views/hs, written by `make hs-views` |
 | lp/ | the derivative's make file, settings and the scripts it changes: synthesis, floorplan, power grid, placement repair, clock tree, global route, ECO, pictures, pin check. The floorplan, grid, repair, global route, ECO and picture scripts and the settings are copies of A's with the derivative's changes, since A's own keep their release 1.0 content |
-| hs/ | the speed grade's make file, constraints (hs/constraints, clk_core at 7.143 ns), settings, RTL patches on B's tree (hs/rtl) and the scripts it changes: placement repair, clock tree with the SRAM tap, balance, ECO, fix stage, views, clock report, pictures and the census of failing endpoints by class. It reads the derivative's synthesis, floorplan, power grid and global route scripts from lp/ and A's other stages from flow/, unchanged |
+| hs/ | the speed grade's make file, constraints (hs/constraints, clk_core at 7.143 ns), settings, RTL patches on B's tree (hs/rtl) and the scripts it changes: placement repair, clock tree with the SRAM tap, balance, ECO, fix stage, views, clock report, pictures and the census of failing endpoints by class. The scripts and settings are copies of the derivative's or A's with the speed grade's changes, since theirs keep their release content; it reads the derivative's synthesis, floorplan, power grid and global route scripts from lp/ and A's other stages from flow/, unchanged |
 | doc/ | plan, interface specification, integration notes and review table |
 | runs/ | runs table and run records |
