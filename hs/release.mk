@@ -11,8 +11,11 @@
 # records its figures), and the run with the release bars in a folder of
 # its own, one after the other, since two sign-off runs side by side do
 # not fit in the machine's memory. Logs are in build/release_1.2, and
-# the target fails if any part did.
+# the target fails if any part did. The two flows run with the stepping
+# B source stamp held (-o), which the trees step has just written, since
+# two makes that rewrite it side by side race on its temporary file.
 RELEASE_12_LOGS := build/release_1.2
+RELEASE_12_HOLD = -o $(STEPPING_B_BUILD)/sources.sha256
 
 .PHONY: release-1.2
 
@@ -22,9 +25,9 @@ release-1.2:
 	{ date -u; $(MAKE) --no-print-directory release-inputs release-lp-inputs; } > $(RELEASE_12_LOGS)/inputs.log 2>&1
 	$(MAKE) --no-print-directory stepping-b hs-tree > $(RELEASE_12_LOGS)/trees.log 2>&1
 	@status=0; \
-	{ date -u; $(MAKE) --no-print-directory lp-final; echo $$? > $(RELEASE_12_LOGS)/lp_flow.rc; date -u; } \
+	{ date -u; $(MAKE) --no-print-directory $(RELEASE_12_HOLD) lp-final; echo $$? > $(RELEASE_12_LOGS)/lp_flow.rc; date -u; } \
 	  > $(RELEASE_12_LOGS)/lp_flow.log 2>&1 & \
-	{ date -u; $(MAKE) --no-print-directory hs-final hs-gds hs-views hs-picture; echo $$? > $(RELEASE_12_LOGS)/hs_flow.rc; date -u; } \
+	{ date -u; $(MAKE) --no-print-directory $(RELEASE_12_HOLD) hs-final hs-gds hs-views hs-picture; echo $$? > $(RELEASE_12_LOGS)/hs_flow.rc; date -u; } \
 	  > $(RELEASE_12_LOGS)/hs_flow.log 2>&1 & \
 	wait; \
 	for part in lp_flow hs_flow; do \
