@@ -250,8 +250,9 @@ The speed grade's plan (section 14 of the block plan) was read against
 the low-power derivative's records, flow and RTL and the SRAM views
 before its flow was written. The cases below give the figure that
 fails, the fix and the run that shows the result (runs/hs-1.rst,
-runs/hs-2.rst and runs/hs-4.rst). Release 1.2, the clean-clone run, has
-not been made, so no figure below is a release figure yet.
+runs/hs-2.rst and runs/hs-4.rst). Release 1.2 (runs/release-1.2.rst)
+built hs-4's final database again, byte for byte, from a clean clone,
+so the hs-4 figures below are also the release's.
 
 .. table:: Speed grade review
 
@@ -283,7 +284,8 @@ not been made, so no figure below is a release figure yet.
                    the speed grade must change what it reads       inputs and of its final database; the speed   CI with its failing case;
                                                                    grade's own copies of every file it changes,  ``release-lp-database`` and
                                                                    its SDC included (hs/)                        its failing case; the
-                                                                                                                 derivative's database is
-                                                                                                                 rebuilt in release 1.2.
+                                                                                                                 derivative's database was
+                                                                                                                 rebuilt in release 1.2 with
+                                                                                                                 release 1.1's SHA-256.
    ====  ========  ==============================================  ============================================  ==============================
 

@@ -326,9 +326,9 @@ clamp behave as section 10 gives for B.
 ``bahia_cfar-hs`` takes A's slot: the same die, signal and supply pins,
 pin order and modes as A and the derivative, with the B stepping's
 function and clk_core at 140 MHz (7.143 ns). Its layout and views are
-its own (views/hs, run hs-4: runs/hs-4.rst). Release 1.2, the clean-clone
-run that will build the speed grade again, has not been made, so the
-figures below are hs-4's.
+its own (views/hs). They come from release 1.2 (runs/release-1.2.rst),
+whose final database is byte for byte that of run hs-4
+(runs/hs-4.rst), so the figures below hold for both.
 
 The port budgets keep their values in nanoseconds, so the neighbours
 meet the same delays as at 120 MHz and the block keeps less inside.
@@ -373,7 +373,8 @@ Power in the workload run at the typical corner is 85.0 mW, against
 the derivative's 72.9 mW at 120 MHz and A's 105.4 mW. Every group but
 the hold buffers grows by about the ratio of the clocks (1.17). The
 split by group follows
-(``make power-groups-hs``, sign-off's power check alone on hs-4).
+(``make power-groups-hs``, sign-off's power check alone on hs-4, and on
+release 1.2's database with the same figures).
 
 .. table:: Power by group, workload run, typical corner (mW)
 

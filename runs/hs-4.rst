@@ -12,7 +12,8 @@ threads and 12 for routing and the ECO) in the working copy, then
 make redid every stage from the placement repair on, whose script had
 changed since hs-2; synthesis to global placement are hs-2's, made from
 the same inputs (runs/hs-2.rst). The flow ran from 07:25 to 09:05 UTC.
-hs-4 is not the clean-clone run of release 1.2, which has not been made.
+hs-4 is not the clean-clone run of release 1.2, which came later and
+built the same final database byte for byte (runs/release-1.2.rst).
 
 1. What changed from hs-2
 =========================

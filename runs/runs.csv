@@ -38,7 +38,7 @@ eco-b-2,2026-12-25,9f5b402,6_final,0.421,0.000,,0.061,0,0,,,B stepping ECO on ro
 release-1.0,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,2119878,60.0,make release on a clean clone: A database equal to route-6's; make signoff SIGNOFF PASS (30 passed); signoff run --release SIGNOFF PASS (31 passed); path report now at each corner's RC: reserves 3.255 and 3.278 ns (release-1.0.rst)
 release-1.0-b,2026-12-25,384d165,6_final,0.421,0.000,,0.061,0,0,,,B ECO in the same run: database equal to eco-b-2's; 82 nets changed all listed; 0 clock nets changed; make signoff-b SIGNOFF PASS (31 passed); XOR 0 of 11 base layers differ; signoff run --release SIGNOFF PASS (32 passed) (release-1.0.rst)
 a-rebuild-1,2026-12-25,c1be8ff,6_final,0.421,0.000,,0.061,0,0,,,A rebuilt from synthesis on another machine: final database equal to release 1.0's (0eb14972...); sign-off power check 105.43 mW split by clock level and group (lp-1.rst)
-lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on the reset bypass nets (466 fF, 2.93 ns slew) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)
+lp-1,2026-12-25,928e259,6_final,0.626,0.000,2.343,0.080,0,0,1916710,55.3,bahia_cfar-lp first layout: power 71.7 mW (goal 84); clk_core insertion 2.131 ns and skew 0.552 ns (target 0.40 not met); 983 hold cells; SIGNOFF FAIL on the reset bypass nets (466 fF and 2.93 ns slew) and the skew goal; pin check fails on cap_in pins and supply straps (lp-1.rst)
 lp-2,2026-12-25,92d336f,6_final,0.573,0.000,2.343,0.080,0,0,,,bahia_cfar-lp second layout: ECO balance of the tree on each routed extraction; clk_core skew 0.456 ns and mean insertion 2.321 ns (clock report); 4 trunk stages; 709 hold buffers; no sign-off run (lp-2.rst)
 lp-3,2026-12-25,214f6cb,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,bahia_cfar-lp signed off: SIGNOFF PASS (29 passed); power 72.9 mW (goal 84); clk_core skew 0.305 ns (sign-off 0.291) and mean insertion 2.174 ns; 684 hold buffers and 2 delay cells; own checks pass; not a clean-clone run (lp-3.rst)
 release-1.1,2026-12-26,524c3ee,6_final,0.487,0.000,2.390,0.080,0,0,1914212,54.7,release 1.1 of bahia_cfar-lp: one make release-1.1 on a clean clone; final database equal to lp-3's byte for byte; SIGNOFF PASS (29 passed) and SIGNOFF PASS with --release (31 passed); A's and B's final databases equal release 1.0's (release-1.1.rst)
@@ -46,3 +46,4 @@ hs-1,2026-12-26,working copy,5_1_grt,-0.253,-0.253,2.471,0.045,0,,1913468,54.7,b
 hs-2,2026-12-26,7b955f4,6_final,0.376,0.000,2.064,0.080,0,0,1942371,55.3,bahia_cfar-hs with five RTL patches and the SRAM tap: census with no failing endpoint; SIGNOFF FAIL (electrical: one SRAM input slew; rebuilt: views not committed); scan flush failed on 7 chains (spares held in reset) (hs-2.rst)
 hs-3,2026-12-26,048ee53,6_final,0.383,0.000,2.065,0.076,,0,,,hs-2's ECO rounds with the fix stage joining 512 spares to free reset nets: recovery -3.466 ns; not signed off (hs-2.rst section 6)
 hs-4,2026-12-26,048ee53,6_final,0.274,0.000,2.316,0.077,0,0,1942587,55.3,bahia_cfar-hs signed off in the working copy: SIGNOFF PASS (30 passed); power 85.0 mW (goal 100); clk_core skew 0.157 ns (sign-off 0.150) and mean insertion 2.176 ns; SRAM pins 0.71 to 1.03 ns early; 322 hold buffers and 2 delay cells; census with no failing endpoint; own checks pass; not a clean-clone run (hs-4.rst)
+release-1.2,2026-12-26,0a7aed9,6_final,0.274,0.000,2.316,0.077,0,0,1942587,55.3,release 1.2 of bahia_cfar-hs: one make release-1.2 on a clean clone beside the locked limits; final database equal to hs-4's byte for byte; SIGNOFF PASS (30 passed) and SIGNOFF PASS with --release (31 passed); the derivative's rebuilt final database equal to release 1.1's (release-1.2.rst)

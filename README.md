@@ -24,10 +24,13 @@ doc/img/clock_tree.png.
 
 ## Status
 
-Release 1.2 is in preparation: the speed grade bahia_cfar-hs at 140 MHz
-(below) has its flow, RTL patches and sign-off configuration, and run
-hs-4 of it was made in the working copy. Its clean-clone release run
-has not been made, so releases 1.0 and 1.1 are the released ones.
+Release 1.2 is the commit that adds runs/release-1.2.rst: the speed
+grade bahia_cfar-hs at 140 MHz (below), built from synthesis to GDS,
+views and pictures on a clean clone of commit 0a7aed9, beside a rebuild
+of the low-power derivative whose final database has release 1.1's
+SHA-256. The speed grade's final database is byte for byte hs-4's
+(runs/hs-4.rst). A's and B's stage inputs passed their release 1.0
+checksums and were not rebuilt in release 1.2.
 
 Release 1.1 is the commit that adds runs/release-1.1.rst: the
 low-power derivative bahia_cfar-lp (below) beside A and B of release
@@ -206,7 +209,7 @@ random cycles, and glitch power. The repair stage's clock slew bound
 sign-off's 150 ps typical bound; the flow does not time the typical
 corner itself.
 
-## Speed grade bahia_cfar-hs (release 1.2, not yet released)
+## Speed grade bahia_cfar-hs (release 1.2)
 
 `bahia_cfar-hs` runs clk_core at 140 MHz (7.143 ns) with B's function,
 the derivative's clock network and A's outline and pins (plan, section
@@ -214,23 +217,25 @@ the derivative's clock network and A's outline and pins (plan, section
 hs/, its own build folder (build/hs) and its own limits
 (signoff/bahia_cfar_hs.limits.toml), and reads the derivative's and A's
 unchanged scripts, so the derivative's stage inputs keep their release
-1.1 content (`make release-lp-inputs`, in CI). Its figures come from run
-hs-4 (runs/hs-4.rst): the speed grade's flow of commit 048ee53 in the
-working copy, from the placement repair stage on (synthesis to global
-placement are hs-2's, with the same inputs), and `make signoff-hs
-CORES=12` on it. It is not a clean-clone run; release 1.2 has not been
-made.
+1.1 content (`make release-lp-inputs`, in CI). Its figures come from
+release-1.2 (runs/release-1.2.rst): one uninterrupted `make release-1.2
+CORES=12` on a clean clone of commit 0a7aed9 with an empty HOME and the
+locked limits beside it, 3 h 02 min, which ran the speed grade's flow
+from synthesis to GDS, views and pictures beside the derivative's
+rebuild, then `make signoff-hs` and `signoff run --release`. The
+commits after 0a7aed9 change only this file, doc/ and runs/.
 
-**`make signoff-hs` ends in SIGNOFF PASS** (30 checks passed; frozen,
-levels, faults and record had nothing to judge), and its own checks pass:
-scan flush on all 8 chains, reset check, floorplan check, path report,
-clock report and pin check. The release-bar run (`--release`) has not
-been made for the speed grade.
+**`make signoff-hs` ends in SIGNOFF PASS** (30 checks passed, the lock
+among them; frozen, levels, faults and record had nothing to judge), and
+its own checks pass: scan flush on all 8 chains, reset check, floorplan
+check, path report, clock report and pin check. **The release-bar run
+(`signoff run --release`) ends in SIGNOFF PASS** (31 checks passed) and
+lists no check as not run.
 
-| Target | Specification | hs-4 | Derivative, release 1.1 |
+| Target | Specification | Release 1.2 | Derivative, release 1.1 |
 |---|---|---|---|
 | clk_core setup and recovery, slow corner, 7.143 ns, every mode | at least +0.15 ns | setup +0.274 ns, recovery +1.082 ns | -0.703 and -0.078 ns at 7.143 ns (census) |
-| Hold, removal and output hold, fast corner, every mode | at least +0.030 ns | hold +0.077 ns, removal +0.156 ns, output hold +0.124 ns | +0.080 ns hold at 8.333 ns |
+| Hold, removal and output hold, fast corner, every mode | at least +0.030 ns | hold +0.077 ns, removal +0.174 ns, output hold +0.130 ns | +0.080 ns hold at 8.333 ns |
 | Masker write data and FIFO input reserves | at least 0.6 ns | 1.989 and 2.434 ns | 2.654 and 3.856 ns at 8.333 ns |
 | Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns, SRAM pins apart | 0.157 ns (sign-off 0.150) and 2.176 ns; the 17 SRAM pins 0.71 to 1.03 ns early | 0.305 and 2.174 ns |
 | Hold buffers, tree stage and ECO | fewer than 1,000 | 322 and 2 delay cells | 684 and 2 delay cells |
@@ -245,16 +250,13 @@ been made for the speed grade.
 
 The census of failing endpoints by path class (`make hs-census`) found
 366 endpoints under the targets on the derivative's final database at
-7.143 ns and none on hs-2's and hs-4's (runs/hs-1.rst, runs/hs-2.rst,
-runs/hs-4.rst). Five RTL patches on B's tree (hs/rtl) and the SRAM clock
-tap removed their causes; the rank update needed no redesign.
+7.143 ns and none on hs-2's, hs-4's and release 1.2's (runs/hs-1.rst,
+runs/hs-2.rst, runs/hs-4.rst, runs/release-1.2.rst). Five RTL patches
+on B's tree (hs/rtl) and the SRAM clock tap removed their causes; the
+rank update needed no redesign.
 
 Open:
 
-- Release 1.2, one uninterrupted `make release-1.2` on a clean clone with
-  the locked limits beside it, and the speed grade's release-bar run.
-  The speed grade's figures above are hs-4's and will be replaced by the
-  release run's.
 - What the passes leave out, from the sign-off run's notes: the kit's
   extra DRC rules, DRC and LVS inside the SRAMs, 33 of 51,893 compare
   points of the RTL-to-netlist check that rest on random cycles, and
@@ -389,7 +391,7 @@ date.
 | signoff/ | sign-off configurations of A, B, the derivative and the speed grade, the checksums of A's and B's release 1.0 inputs and of the derivative's release 1.1 inputs and final database, the specification's locked limits (A's and the speed grade's) and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
 | tests/cases/ | bench cases and the failing inputs of the project's checks |
 | eco/ | B stepping: RTL and bench patches, the patched-tree make file and the metal-only ECO |
-| views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, of the derivative's release 1.1 in views/lp, written by `make lp-views`, and of the speed grade's run hs-4 in views/hs, written by `make hs-views` |
+| views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, of the derivative's release 1.1 in views/lp, written by `make lp-views`, and of the speed grade's release 1.2 in views/hs, written by `make hs-views` |
 | lp/ | the derivative's make file, settings and the scripts it changes: synthesis, floorplan, power grid, placement repair, clock tree, global route, ECO, pictures, pin check. The floorplan, grid, repair, global route, ECO and picture scripts and the settings are copies of A's with the derivative's changes, since A's own keep their release 1.0 content |
 | hs/ | the speed grade's make file, constraints (hs/constraints, clk_core at 7.143 ns), settings, RTL patches on B's tree (hs/rtl) and the scripts it changes: placement repair, clock tree with the SRAM tap, balance, ECO, fix stage, views, clock report, pictures and the census of failing endpoints by class. The scripts and settings are copies of the derivative's or A's with the speed grade's changes, since theirs keep their release content; it reads the derivative's synthesis, floorplan, power grid and global route scripts from lp/ and A's other stages from flow/, unchanged |
 | doc/ | plan, interface specification, integration notes and review table |
