@@ -70,7 +70,8 @@ early: $(CHECK_ODB)
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
-    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad bench-hs hs-tree-bad
+    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad bench-hs hs-tree-bad \
+    release-hs-inputs release-hs-inputs-bad release-hs-database-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
@@ -245,6 +246,72 @@ release-lp-database-bad:
 	  > check.log 2>&1; then echo "release-lp-database-bad: a database of other content passed"; exit 1; fi
 	grep -q "^build/lp/flow/6_final.odb: FAILED$$" build/release_lp_database_bad/check.log
 	@echo "release-lp-database-bad: the database of other content failed, as it must"
+
+# --------------------------------------------------------------
+# Release 1.2 inputs and database
+# --------------------------------------------------------------
+
+# The speed grade of release 1.2 rebuilds byte for byte only from the
+# inputs it had then: hs/, and all of lp/ since its stages and make
+# rules read several of the derivative's scripts and settings. Then B's
+# patched tree with its patches, the scripts of A's flow that its stages
+# and sign-off checks run or source, both sets of constraints, A's LEF
+# that gives the outline, make files and sign-off configurations. Their
+# checksums stand in signoff/release-1.2-inputs.sha256, written by
+# release-hs-inputs-list from files equal to those of the release run's
+# commit (0a7aed9), and every one must still match.
+RELEASE_HS_FLOW        := stage synth scan spares gpl stitch dpl route antenna reroute extract final \
+                          rc_corners report_paths
+RELEASE_HS_INPUTS      := hs lp $(STEPPING_B_PARTS) eco/stepping_b.mk $(STEPPING_B_PATCHES) \
+                          $(addprefix flow/,$(addsuffix .tcl,$(RELEASE_HS_FLOW))) \
+                          flow/cell_count.py flow/stream.py flow/fill.py constraints views/bahia_cfar.lef \
+                          scripts flow.mk gds.mk views.mk scan_flush.mk xcheck.mk \
+                          signoff/bahia_cfar_hs.toml signoff/bahia_cfar_hs.limits.toml
+RELEASE_HS_INPUTS_LIST := signoff/release-1.2-inputs.sha256
+RELEASE_HS_DATABASE    := signoff/release-1.2-databases.sha256
+
+.PHONY: release-hs-inputs release-hs-inputs-bad release-hs-inputs-list release-hs-database \
+        release-hs-database-bad
+
+release-hs-inputs:
+	sha256sum --check --strict --quiet $(RELEASE_HS_INPUTS_LIST)
+	@echo "release-hs-inputs: $$(grep -vc '^#' $(RELEASE_HS_INPUTS_LIST)) inputs of the speed grade equal release 1.2's"
+
+# One edited script in a copy of the tree must fail the check
+release-hs-inputs-bad:
+	rm -rf build/release_hs_inputs_bad
+	mkdir -p build/release_hs_inputs_bad
+	git ls-files -z $(RELEASE_HS_INPUTS) | xargs -0 cp --parents -t build/release_hs_inputs_bad
+	cp $(RELEASE_HS_INPUTS_LIST) build/release_hs_inputs_bad/
+	echo "set edited 1" >> build/release_hs_inputs_bad/hs/cts.tcl
+	cd build/release_hs_inputs_bad && if sha256sum --check --strict --quiet $(notdir $(RELEASE_HS_INPUTS_LIST)) \
+	  > check.log 2>&1; then echo "release-hs-inputs-bad: the edited script passed"; exit 1; fi
+	grep -q "^hs/cts.tcl: FAILED$$" build/release_hs_inputs_bad/check.log
+	test "$$(grep -c FAILED build/release_hs_inputs_bad/check.log)" = 1
+	@echo "release-hs-inputs-bad: the edited script failed the check, as expected"
+
+# A path that git does not know stops the list
+release-hs-inputs-list:
+	git ls-files --error-unmatch $(RELEASE_HS_INPUTS) > /dev/null
+	{ echo "# Inputs of bahia_cfar-hs at release 1.2, written by make release-hs-inputs-list"; \
+	  git ls-files -z $(RELEASE_HS_INPUTS) | xargs -0 sha256sum; } > $(RELEASE_HS_INPUTS_LIST)
+
+# The speed grade's final database against release 1.2's, which needs
+# the built database, so CI runs only the bad case
+release-hs-database:
+	sha256sum --check --strict $(RELEASE_HS_DATABASE)
+
+# The check fails on a database that differs: a copy of the list that
+# names a file of other content
+release-hs-database-bad:
+	rm -rf build/release_hs_database_bad
+	mkdir -p build/release_hs_database_bad/build/hs/flow
+	echo "not a database" > build/release_hs_database_bad/build/hs/flow/6_final.odb
+	cp $(RELEASE_HS_DATABASE) build/release_hs_database_bad/
+	cd build/release_hs_database_bad && if sha256sum --check --strict $(notdir $(RELEASE_HS_DATABASE)) \
+	  > check.log 2>&1; then echo "release-hs-database-bad: a database of other content passed"; exit 1; fi
+	grep -q "^build/hs/flow/6_final.odb: FAILED$$" build/release_hs_database_bad/check.log
+	@echo "release-hs-database-bad: the database of other content failed, as it must"
 
 clean:
 	rm -rf build/flow build/signoff
