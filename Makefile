@@ -23,6 +23,7 @@ include eco/stepping_b.mk
 -include eco/layout_b.mk
 include lp/lp.mk
 include hs/hs.mk
+include sa/sa.mk
 include xor.mk
 include units.mk
 
@@ -71,7 +72,7 @@ early: $(CHECK_ODB)
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
     release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad bench-hs hs-tree-bad \
-    release-hs-inputs release-hs-inputs-bad release-hs-database-bad
+    release-hs-inputs release-hs-inputs-bad release-hs-database-bad sa-pin-check-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
