@@ -16,6 +16,7 @@ SA_ROUTE_CORES ?= 12
 SA_RESULTS      = $(SA_FLOW)/results/ihp-sg13g2/bahia_cfar/base
 SA_LOGS         = $(SA_FLOW)/logs/ihp-sg13g2/bahia_cfar/base
 SA_ODB         := $(SA_FLOW)/6_final.odb
+SA_REPAIR_SCRIPT ?= sa/repair.tcl
 
 SA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(SA_CONFIG) WORK_HOME=$(SA_FLOW) FLOW_BUILD=$(SA_FLOW) \
@@ -23,7 +24,7 @@ SA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(shell command -v openroad)
 
 .PHONY: sa-synth sa-floorplan sa-place sa-cts sa-grt sa-route sa-final sa-gds sa-views sa-picture \
-        sa-clock-report signoff-sa
+        sa-congestion sa-clock-report signoff-sa
 
 # --------------------------------------------------------------
 # Content stamps
@@ -70,7 +71,7 @@ $(eval $(call sa_stage,2_2_scan,2_1_floorplan,flow/scan.tcl,,$(SA_CORES),$(SA_CO
 $(eval $(call sa_stage,2_3_pdn,2_2_scan,sa/pdn.tcl,,$(SA_CORES),$(SA_COMMON)))
 $(eval $(call sa_stage,2_4_spares,2_3_pdn,sa/spares.tcl,,$(SA_CORES),$(SA_COMMON)))
 $(eval $(call sa_stage,3_1_gpl,2_4_spares,flow/gpl.tcl,flow/stitch.tcl,$(SA_CORES),$(SA_COMMON)))
-$(eval $(call sa_stage,3_2_repair,3_1_gpl,lp/repair.tcl,,$(SA_CORES),$(SA_COMMON)))
+$(eval $(call sa_stage,3_2_repair,3_1_gpl,$(SA_REPAIR_SCRIPT),,$(SA_CORES),$(SA_COMMON)))
 $(eval $(call sa_stage,3_3_dpl,3_2_repair,flow/dpl.tcl,,$(SA_CORES),$(SA_COMMON)))
 $(eval $(call sa_stage,4_1_cts,3_3_dpl,lp/cts.tcl,,$(SA_CORES),$(SA_LAYOUT)))
 $(eval $(call sa_stage,5_1_grt,4_1_cts,lp/grt.tcl,,$(SA_CORES),$(SA_LAYOUT)))
@@ -142,6 +143,23 @@ doc/img/sa_clock_tree.png: lp/picture.tcl $(SA_ODB)
 sa-picture: doc/img/sa_layout.png doc/img/sa_clock_tree.png
 
 # --------------------------------------------------------------
+# Congestion map
+# --------------------------------------------------------------
+
+# The router's congestion by gcell on the global-route database, as a
+# picture (doc/img/sa_congestion.png) and a table by region and layer
+SA_CONGESTION_ODB ?= $(SA_FLOW)/5_1_grt.odb
+SA_CONGESTION_DIR ?= $(SA_BUILD)/congestion/$(basename $(notdir $(SA_CONGESTION_ODB)))
+SA_CONGESTION_PNG ?= doc/img/sa_congestion.png
+
+sa-congestion:
+	test -f $(SA_CONGESTION_ODB)
+	CONGESTION_ODB=$(SA_CONGESTION_ODB) CONGESTION_DIR=$(SA_CONGESTION_DIR) CONGESTION_PNG=$(SA_CONGESTION_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2 sa/congestion.tcl > $(SA_CONGESTION_DIR).log 2>&1 \
+	  || { tail -5 $(SA_CONGESTION_DIR).log; exit 1; }
+	python3 sa/congestion.py $(SA_CONGESTION_DIR) | tee $(SA_CONGESTION_DIR)/congestion.txt
+
+# --------------------------------------------------------------
 # Clock report
 # --------------------------------------------------------------
 
@@ -156,6 +174,13 @@ sa-clock-report:
 # --------------------------------------------------------------
 
 include sa/pins.mk
+
+# --------------------------------------------------------------
+# Floorplan check and area by group
+# --------------------------------------------------------------
+
+include sa/floorplan_check.mk
+include sa/area.mk
 
 # --------------------------------------------------------------
 # Power by group
