@@ -670,3 +670,85 @@ the period.
 The credit loop gets one cycle longer and still fits the 16 credits.
 The shot period and latency of the bench's workload run are unchanged.
 
+
+15. Compact derivative
+======================
+
+``bahia_cfar-sa`` is the low-power derivative (B's function at 120 MHz,
+its clock network, regional reset stages and input buffers) in the
+smaller slot of a cheaper chip. The chip's floorplan sets the outline,
+so the derivative's utilization follows from it and is held to a window
+of its own. The pins keep A's sides and order at new positions, so the
+chip takes a new abstract. It has its own flow folder (sa/, build/sa),
+settings and floorplan check, and its own limits
+(signoff/bahia_cfar_sa.limits.toml, A's with the outline goal at most
+3,900,000 um2). Scripts that it does not change are read from lp/ and
+flow/ as they are.
+
+15.1 Outline
+------------
+
+The die is 831 sites of 3.36 um by 369 rows of 3.78 um, 2,792.16 x
+1,394.82 um (3,894,561 um2, aspect 2.002). With the derivative's
+margins of 6.72 um west and east and 15.12 um north and south, the core
+is 827 sites by 361 rows, 2,778.72 x 1,364.58 um (3,791,786 um2). One
+more row puts the die over the locked goal (3,905,115 um2). One more
+site would still fit (3,899,247 um2) but moves the aspect further from
+2:1 for 0.1% of core area, so the die keeps 831 sites.
+
+The area follows below. The nine macros take 735,980 um2. The halos,
+clipped at the core edge and shared between the banks of a pair, leave
+2,835,979 um2 of rows between them.
+
+.. table:: Area at the floorplan
+
+   ===================================  ==========  ==============
+   Item                                 um2         Share
+   ===================================  ==========  ==============
+   Cells after synthesis and ties        1,435,138
+   Scan allowance                          233,477
+   Spare groups (310)                       44,435
+   Cells, scan and spares                1,713,050  60.4% of rows
+   Macros                                  735,980
+   Utilization (cells and macros)                   64.6% of core
+   ===================================  ==========  ==============
+
+The tree, repair and hold buffers add about 4% of the core, so the
+routed block stands near 69%. The floorplan check allows 63% to 67% at
+the floorplan and at most 71% placed or routed, without row fill.
+
+15.2 Floorplan
+--------------
+
+The SRAM rows keep their order and orientation, each lane's pair in its
+corner. The corridor between the west and east pairs is 1,088.3 um wide
+and centred, and the pass-through stages stand at its north and south
+ends. The envelope table is at the west edge, midway up the logic band.
+The pins keep A's sides and order: the 137 pass-through pins in a 300 um
+window centred on the north edge and at the same x on the south edge,
+82 pins on the west edge spread over the logic band outside the table's
+halo, and 43 on the east edge. Each pin keeps one row clear of every
+halo edge, so that its input buffer finds a free row beside it.
+
+The power grid keeps its layers and the Metal5 straps over each SRAM.
+The TopMetal1 and TopMetal2 straps stand 13.6 um inside each core edge
+and are spread evenly between, at 74.37 um (TopMetal1) and 74.30 um
+(TopMetal2), the nearest to A's 75.6 um that fits the smaller core.
+
+Spare groups stand on a 100 um grid over the core, one on each square
+that has free rows. The 82 squares that lie wholly under macros and
+halos get none, which leaves 310 groups, 44,435 um2, 2.6% of the cell
+area at the floorplan, and every placed cell within 100 um of a group.
+
+15.3 Routing and area
+---------------------
+
+Signals have Metal2 to Metal5 over the rows and Metal5 alone over the
+SRAMs. The placement target density is 0.70, three points above the
+routed fill of the rows between the halos. The floorplan gives each
+tied pin a tie cell of its own (16,428 cells, mostly the reset pins of
+registers without a reset, 6% of the cell area), and after global
+placement the ties of up to eight pins of one kind within 20 um share
+one cell, which removes 10,692 of them (77,600 um2). Standard-cell area
+is tracked at every stage by group (``make sa-area``), and sign-off's
+``cell_area_um2`` must end at most at the derivative's 1,914,210 um2.

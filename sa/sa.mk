@@ -213,3 +213,9 @@ signoff-sa: stepping-b sa-final sa-gds sa-views sa-picture
 	$(MAKE) --no-print-directory sa-clock-report || status=1; \
 	$(MAKE) --no-print-directory sa-pin-check SA_VIEW_DIR=$(SA_VIEW_DIR) || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Release 1.3
+# --------------------------------------------------------------
+
+include sa/release.mk
