@@ -289,3 +289,36 @@ so the hs-4 figures below are also the release's.
                                                                                                                  release 1.1's SHA-256.
    ====  ========  ==============================================  ============================================  ==============================
 
+
+7. Compact derivative cases
+===========================
+
+The compact derivative's plan (section 15 of the block plan) was read
+against the low-power derivative's records, flow and floorplan check
+and the SRAM abstracts before its flow was written. The cases below give
+the failing figure, the fix and the run that shows the result
+(runs/sa-1.rst and runs/sa-2.rst).
+
+.. table:: Compact derivative review
+
+   ====  ========  ==============================================  ============================================  ==============================
+   Id    Severity  Failing case                                    Fix                                           Covered by
+   ====  ========  ==============================================  ============================================  ==============================
+   S1    Serious   On a 3.792 mm2 core the derivative's cells,     The chip's slot sets the outline in place     sa/check_floorplan.tcl on
+                   macros and spares come to 64.9% at the          of the 52% rule, and the derivative has its   sa-2: 64.6% at the floorplan,
+                   floorplan and 69.9% routed, against the         own floorplan check with 63% to 67% at the    66.6% placed, 66.8% routed;
+                   project check's 50% to 54% and at most 65%      floorplan and at most 71% placed or routed,   failing cases at 61% and 72%
+                                                                   without row fill                              (make sa-check-floorplan-bad).
+   S2    Serious   The planned 2,792.8 x 1,396.4 um die is off     Die of 831 sites by 369 rows, 2,792.16 x      Sign-off goal die_area_um2:
+                   the flow's grid: 361.4 rows round up to 362,    1,394.82 um (3,894,561 um2), core of 827      3,894,561 um2 (at most
+                   3,906,010 um2, over the locked 3,900,000        sites by 361 rows                             3,900,000) in sa-2's sign-off.
+   S3    Minor     The halo area was overstated (0.304 mm2 for     Placement density derived from the clipped    sa-1's floorplan report: rows
+                   separate halos), so the rows looked 63% and     halos: 2,835,979 um2 of rows, 60.4% full at   between halos 2,835,979 um2;
+                   69% full                                        the floorplan with spares; target density     sa-1 and sa-2 global routes
+                                                                   0.70                                          with no overflow.
+   S4    Minor     A staggered grid meets the 100 um rule with     One group on each 100 um square with free     sa-2's floorplan check: 310
+                   190 to 220 groups, 1.5% to 1.7% of the cell     rows, checked against the 2% floor at the     groups, 44,435 um2, 2.66% at
+                   area                                            spares stage: 310 groups                      the floorplan, 2.54% of the
+                                                                                                                 cell area at sign-off; worst
+                                                                                                                 distance 78.5 um.
+   ====  ========  ==============================================  ============================================  ==============================

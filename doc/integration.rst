@@ -394,7 +394,89 @@ What differs from the derivative at the boundary: the clk_core period,
 the clock-tree arcs and the port slacks of the views. The pins equal A's
 LEF (401 pins), and the function is B's.
 
-14. Open items
+14. Compact derivative
+======================
+
+``bahia_cfar-sa`` has the function, clocks, modes and port budgets of
+the low-power derivative in a smaller die, for a chip whose floorplan
+gives the block a smaller slot. Its layout, abstract and views are its
+own (views/sa, run sa-2: runs/sa-2.rst). It has not been released yet,
+so the figures below are those of sa-2, built in the working copy.
+
+The die is 2,792.16 x 1,394.82 um (3,894,561 um2), 21.5% smaller than
+A's 3,124.80 x 1,587.60 um. The slot must give that outline and the
+pin windows below. The pins keep A's names, sides and order, at new
+positions, as listed below (pin centres, um from the die's lower left
+corner, A's in parentheses).
+
+.. table:: Pin positions of the compact derivative
+
+   ======  ====  ======================================  ======================================
+   Edge    Pins  Compact derivative                      A
+   ======  ====  ======================================  ======================================
+   West      82  y 282.66 to 1,108.38, 7.56 um apart,    y 287.70 to 1,299.90, 10.08 um apart,
+                 a 194 um gap at the envelope table      a 189 um gap at the envelope table
+   East      43  y 288.54 to 1,102.50, 19.3 to 19.7 um   y 294.42 to 1,293.18, 23.5 to 23.9 um
+   North    137  x 1,247.04 to 1,545.12, 1.92 to 2.40    x 1,413.60 to 1,711.20, 1.92 to 2.40
+   South    137  the x of each north bit                 the x of each north bit
+   ======  ====  ======================================  ======================================
+
+The pass-through window is centred on the die, 1,396.08 um from each
+side. The signal pins are on Metal3 (west and east) and Metal2 (north
+and south), 0.8 x 0.2 um, as A's. The supply pins are the TopMetal2
+straps, 74.30 um apart and 13.6 um inside the core on every side (54
+shapes for VDD, 57 for VSS, as sign-off's IR check reads them), and the
+TopMetal1 straps below them are 74.37 um apart. Static IR drop is
+0.141% (1.70 mV) of 1.2 V with the supplies at those pins.
+
+The chip balances its clock tree against these views. The clock-tree
+arcs of the low-power derivative's and the compact derivative's views
+at the clock pins are given below, rise and fall.
+
+.. table:: Clock-tree arcs of the Liberty views (ns)
+
+   ========  =======  ======================  ======================  ======================  ======================
+   Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  sa min_clock_tree_path  sa max_clock_tree_path
+   ========  =======  ======================  ======================  ======================  ======================
+   clk_core  slow     1.932, 1.838            2.223, 2.128            1.909, 1.843            2.159, 2.082
+   clk_core  fast     0.835, 0.802            0.944, 0.923            0.822, 0.800            0.941, 0.922
+   clk_cap   slow     1.592, 1.522            1.667, 1.607            1.475, 1.418            1.578, 1.516
+   clk_cap   fast     0.679, 0.657            0.711, 0.703            0.636, 0.623            0.669, 0.652
+   ========  =======  ======================  ======================  ======================  ======================
+
+The clock report of sa-2 gives a clk_core mean insertion of 2.153 ns
+(slow) and 0.850 ns (fast) at the registers, with a skew of 0.262 and
+0.113 ns and a port register spread of 0.069 and 0.036 ns. Each clock
+pin drives one sg13g2_buf_8 beside it. The clock pins present at most
+9.1 fF at the slow corner, and the data, reset and test inputs at most
+5.6 fF, each driving one sg13g2_buf_1 at its pin.
+
+Power in the workload run at the typical corner is 68.5 mW, against
+the derivative's 72.9 mW. The split by group follows
+(``make power-groups-sa``, sign-off's power check alone on sa-2).
+
+.. table:: Power by group, workload run, typical corner (mW)
+
+   ===========================  ======  ======
+   Group                        lp-3    sa-2
+   ===========================  ======  ======
+   Clock buffers, all levels     17.86   15.88
+   Clock gates                    2.24    1.85
+   Registers                     35.05   33.71
+   SRAMs                          6.79    6.79
+   Hold buffers                   0.50    0.58
+   Data logic                    10.50    9.74
+   Total                         72.95   68.55
+   ===========================  ======  ======
+
+The clock buffers and the data logic take less power than the
+derivative's, with shorter wires on the smaller die.
+
+What differs from the low-power derivative at the boundary: the
+outline, the pin positions, the supply straps, the clock-tree arcs and
+the port slacks of the views. The function is B's.
+
+15. Open items
 ==============
 
 The following items are open at hand-off:

@@ -55,7 +55,7 @@ export REMOVE_ABC_BUFFERS     = 1
 # The chip's slot sets the die: 831 sites by 369 rows. With the low-power
 # derivative's margins (6.72 um west and east, 15.12 um north and south)
 # the core is 827 sites by 361 rows, 2,778.72 x 1,364.58 um. One more
-# site or row on either side puts the die over 3,900,000 um2.
+# row puts the die over 3,900,000 um2.
 export DIE_WIDTH         = 2792.16
 export DIE_HEIGHT        = 1394.82
 export CORE_MARGIN_X     = 6.72
@@ -109,5 +109,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.0
 export REPAIR_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone
 
-# Clock tree, routing and final stages
-include $(FLOW_DIR)/layout.mk
+# Clock tree, routing and final stages, the derivative's settings
+include $(PROJECT_ROOT)/lp/layout.mk

@@ -38,7 +38,7 @@ $(SA_STAMPS)/%.sha256: FORCE
 	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
 
 SA_COMMON = $(call sa_stamp,flow/stage.tcl $(SA_CONFIG) $(FLOW_SDC))
-SA_LAYOUT = $(SA_COMMON) $(call sa_stamp,sa/layout.mk constraints/shift.sdc)
+SA_LAYOUT = $(SA_COMMON) $(call sa_stamp,lp/layout.mk constraints/shift.sdc)
 
 # --------------------------------------------------------------
 # Synthesis of B's patched tree

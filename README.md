@@ -24,6 +24,10 @@ doc/img/clock_tree.png.
 
 ## Status
 
+The compact derivative bahia_cfar-sa (below) passes sign-off in the
+working copy (run sa-2) and has not been released; release 1.3 is its
+clean-clone run, still to be made.
+
 Release 1.2 is the commit that adds runs/release-1.2.rst: the speed
 grade bahia_cfar-hs at 140 MHz (below), built from synthesis to GDS,
 views and pictures on a clean clone of commit 0a7aed9, beside a rebuild
@@ -265,6 +269,62 @@ Open:
   the flow's global router takes a layer range for clock nets only.
   Recovery has 1.082 ns, so the release leg is not at risk.
 
+## Compact derivative bahia_cfar-sa (toward release 1.3)
+
+`bahia_cfar-sa` is the low-power derivative (B's function at 120 MHz,
+its clock network, regional reset stages and input buffers) in the
+smaller slot of a cheaper chip: a die of 2,792.16 x 1,394.82 um,
+21.5% under A's, with A's pin sides and order at new positions, a new
+layout of every layer and its own abstract (plan, section 15). Its flow,
+settings, floorplan check, pin check and area report are in sa/, its
+build folder is build/sa, and its limits are
+signoff/bahia_cfar_sa.limits.toml (A's with the outline goal at most
+3,900,000 um2). It has not been released: release 1.3, a clean-clone
+run beside the speed grade's rebuild (`make release-1.3`), has not been
+made. The figures below come from run sa-2 (runs/sa-2.rst) in the
+working copy, at the flow inputs of commit 8161bfd.
+
+![Compact derivative, routed](doc/img/sa_layout.png)
+
+**`make signoff-sa CORES=12` on sa-2 ends in SIGNOFF PASS** (30 checks
+passed; frozen, levels, faults and record had nothing to judge), and
+its own checks pass: scan flush on all 8 chains, reset check, its own
+floorplan check, path report, clock report and pin check.
+
+| Target | Specification | sa-2 | Derivative, release 1.1 |
+|---|---|---|---|
+| Die area, 2:1 | at most 3,900,000 um2 | 3,894,561 um2, 2,792.16 x 1,394.82 um | 4,960,932 um2 |
+| Utilization, without row fill | 63% to 67% at the floorplan, at most 71% placed or routed | 64.6% at the floorplan, 66.6% placed, 66.8% routed | 51.1% and 54.7% |
+| Global route overflow, DRC, antennas, LVS | 0, clean | 0 on every layer (sa-1 and sa-2); 0 markers, DRC clean, antennas clean, LVS 11 of 11 | clean |
+| Standard-cell area (`cell_area_um2`) | at most 1,914,210 um2 | 1,796,296 um2 | 1,914,212 um2 |
+| clk_core setup, slow corner | at least +0.40 ns | +0.679 ns | +0.487 ns |
+| Hold, removal, output hold, fast corner, every mode | at least +0.030 ns | hold +0.080 ns, removal +0.117 ns, output hold +0.118 ns | hold +0.080 ns |
+| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns | 0.262 ns (sign-off 0.250) and 2.153 ns | 0.305 and 2.174 ns |
+| Clock fanout | at most 8 at every driver | electrical passes | 8 |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 742 and 2 delay cells | 684 and 2 delay cells |
+| Masker reserves | at least 0.6 ns | 3.298 and 2.998 ns | 2.654 and 3.856 ns |
+| Port skew | at most 0.174 ns | 0.121 ns | 0.174 ns |
+| Power, workload run, typical corner | at most 73 mW | 68.5 mW (clock network 17.7) | 72.9 mW |
+| Static IR drop | at most 3% per rail | 0.141% (1.70 mV) | 0.176% |
+| Spares | at least 2%, every cell within 100 um | 310 groups, 2.54%, worst cell 78.5 um | 512 groups, 3.99% |
+| Pins and pin capacitance | A's sides and order; clocks at most 20 fF, inputs at most 10 fF | 401 pins, sides and order equal to A's; at most 9.1 fF and 5.6 fF | 9.3 and 9.1 fF, at most 5.3 fF |
+| Scan, shot period and latency | 8 chains; 1,024 and 1,000 cycles | 8 chains flush; 520 and 470 cycles | 8 chains; 520 and 470 cycles |
+
+The congestion map of the first global route (sa-1) is in
+doc/img/sa_congestion.png, with its table by region and layer in
+runs/sa-1.rst. Tie sharing after global placement (sa-2) took 10,692
+of 16,428 tie cells out (77,598 um2). The area by stage and group is
+`make sa-area`.
+
+Open:
+
+- Release 1.3 has not been made, so no clean-clone run has built sa-2's
+  database, and the speed grade's rebuild beside it has not run.
+- What the passes leave out, from the sign-off run's notes: the kit's
+  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 50,234 compare
+  points of the RTL-to-netlist check that rest on random cycles, and
+  glitch power.
+
 ## Running
 
 `make ci` is the test command. It runs what a landing must pass:
@@ -307,8 +367,17 @@ Open:
 - the speed grade's bench on its patched tree at 7.143 ns (`make
   bench-hs`), and the check that every patch in hs/rtl fails to apply a
   second time (`hs-tree-bad`)
+- the speed grade's 148 stage inputs against their release 1.2
+  checksums, a copy with one edited script, which must fail, and the
+  check of its final database on a file of other content, which must
+  fail (`make release-hs-inputs`, `release-hs-inputs-bad`,
+  `release-hs-database-bad`)
+- the compact derivative's pin check (sides, order and the
+  pass-through window) on A's views and on LEFs with a pin out of
+  order, a shifted `cap_out` bit, a pin off the edge and A's die size,
+  each of which must fail (`make sa-pin-check-bad`)
 
-The derivative's and the speed grade's flows are not in CI, which runs
+The derivatives' and the speed grade's flows are not in CI, which runs
 A's flow to placement.
 
 .ci/run calls it on a clean clone with an empty HOME.
