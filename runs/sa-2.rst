@@ -216,3 +216,9 @@ sa/config.mk reads the derivative's lp/layout.mk in place of a copy
 that held the same settings, and one of its comments was corrected;
 neither changes a setting, but the stamps of every stage change, so
 the next make call rebuilds the flow.
+
+To see that the committed flow builds sa-2's databases, ``make sa-grt``
+ran on a clean clone of commit 03e2b29 (18:25 to 18:47 UTC). Every stage
+database from synthesis to global route equals sa-2's byte for byte
+(5_1_grt.odb ea8c5ddd...). The stages from detailed route on were not
+run there.

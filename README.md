@@ -318,8 +318,9 @@ of 16,428 tie cells out (77,598 um2). The area by stage and group is
 
 Open:
 
-- Release 1.3 has not been made, so no clean-clone run has built sa-2's
-  database, and the speed grade's rebuild beside it has not run.
+- Release 1.3 has not been made. A clean clone of 03e2b29 built sa-2's
+  databases byte for byte from synthesis to global route; the later
+  stages and the speed grade's rebuild beside them have not run there.
 - What the passes leave out, from the sign-off run's notes: the kit's
   extra DRC rules, DRC and LVS inside the SRAMs, 33 of 50,234 compare
   points of the RTL-to-netlist check that rest on random cycles, and
