@@ -100,9 +100,9 @@ pin, so the chip's tree can balance the block against the chip's registers.
 
 Every port delay counts from the mean clock arrival at the block's
 registers, not from the clock pin (the block specification and plan,
-section 9.1). The hand-off SDC names the registers nearest that mean at
-the slow corner as reference pins, ``u_egress.reply_storage[2][20]_reg/CLK``
-for clk_core and ``u_passthrough.stage2_data[71]_reg/CLK`` for clk_cap.
+section 9.1). The hand-off SDC of each view names as reference pins the
+clock pins of two registers nearest that mean at the slow corner, one
+for clk_core and one for clk_cap, so the names differ between views.
 At the fast corner sign-off picks its own reference registers, so a port
 slack there may differ by the arrival difference of the two. The budgets
 are listed below, and every minimum delay is 0 ns.

@@ -74,7 +74,9 @@ carry the tester clock in the test modes.
    =========  ===========  =============  ================  ================
 
 In test mode each reset input drives its domain directly, without the
-synchronizer, so the tester controls it.
+synchronizer, so the tester controls it. A domain then leaves reset when
+its reset pin rises. ``s_axis_tready`` rises after the next ``clk_core``
+edge, and the next ``clk_cap`` edge samples ``cap_in_valid``.
 
 3. Resets
 =========
@@ -99,8 +101,9 @@ the SRAM pins are cleared synchronously, so no SRAM write is started
 while the reset is low.
 
 While ``rst_cap_n`` is low, and until its synchronizer releases the
-domain two ``clk_cap`` cycles after it rises, ``cap_out_valid`` is low. ``cap_in_valid`` is not sampled then,
-so a word offered during that time is lost. ``cap_out_data`` and
+domain two ``clk_cap`` cycles after it rises, ``cap_out_valid`` is low.
+``cap_in_valid`` is first sampled at the third ``clk_cap`` rising edge
+after ``rst_cap_n`` rises, so a word offered before that edge is lost. ``cap_out_data`` and
 ``cap_out_side`` are not reset and carry no meaning while
 ``cap_out_valid`` is low.
 
@@ -193,9 +196,11 @@ reset.
 
 When a shot ends, each lane copies the 32 entries of its channel's code,
 as sampled at the shot's first beat, from the table. The copies run in
-lane order and take about 131 cycles. A command is accepted only while
-no copy is running, so a table write takes effect from the next shot
-whose last beat follows it in the stream.
+lane order. Commands are held for 131 cycles from the cycle after the
+ingress takes the beat that ends the shot (128 table reads and three
+cycles of read latency). A command is accepted only while no copy is
+running, so a table write takes effect from the next shot whose last
+beat follows it in the stream.
 
 4.5 Ready
 ---------
@@ -209,12 +214,15 @@ slice is full. The cases are:
 
 - during reset and for three cycles after it (section 3), when the
   port's ready is low as well
-- for a shot-data beat, while any lane has no detector-FIFO credit
-  (section 7.3)
+- for a shot-data beat that is not discarded, while any lane has no
+  detector-FIFO credit (section 7.3)
 - for ``R`` + 2 flush steps after each shot's last beat, each of which
   also needs a credit from every lane
-- for a beat that would end a shot, until every lane has finished the
-  previous shot, with its end-of-shot word sent
+- for a beat that would end shot ``s+1``, until every lane has passed
+  shot ``s``'s end-of-shot word from its masker FIFO on toward the
+  egress, where the word may still wait while ``m_axis_tready`` is low.
+  With the egress stopped, the port then takes that beat and beats of
+  shot ``s+2``
 - for a command, while an envelope copy runs, and for a read, while the
   reply FIFO is full
 
@@ -334,6 +342,11 @@ in every stepping.
 7. Order and flow control
 =========================
 
+With the egress ready, a shot's last end-of-shot word leaves within
+1,000 cycles of the later of two events: the transfer of the shot's
+last beat, and the departure of the previous shot's last end-of-shot
+word (section 4.5).
+
 7.1 Order within a channel
 --------------------------
 
@@ -359,7 +372,8 @@ round robin. This keeps an older shot's word that is next in its lane
 ahead of replies and of newer shots, so that a shot's latency bound
 holds under a stream of reads. A lane whose next word is a newer shot's
 pass-0 detection (section 7.1) sends it in the second round robin,
-ahead of the older shot's words behind it.
+ahead of the older shot's words behind it. A reply has no time bound
+beyond this order.
 
 7.3 Credits
 -----------
@@ -381,22 +395,22 @@ resource.
 
 .. table:: Requests that meet on one resource
 
-   ===================================================  ==========================================================
+   ===================================================  ==================================================================================
    Case                                                 Outcome
-   ===================================================  ==========================================================
+   ===================================================  ==================================================================================
    Table command while a per-shot copy runs             The command waits until the copy ends
    Register write and a shot's first beat               Stream order; the shot sees every earlier write
    Table write and the copy of a shot                   Seen by the first shot whose last beat comes after it
    Command inside an open shot                          Executed, and the shot's configuration error is set
    Read after write to one address                      Returns the written value
-   Shot's last beat and a lane still masking            The beat waits until every lane has sent its end of shot
+   Shot's last beat and a lane still masking            The beat waits until every lane has passed its end of shot on (section 4.5)
    Detection FIFO and masker FIFO of one shot           Pass-0 words of the shot leave first
    Older shot's words and newer words or replies        Older shot's words first (section 7.2)
    Two reads                                            Replies in command order
    Word order between channels                          Free
    Beat in the first cycle after a reset ends           Waits for ``s_axis_tready``, then accepted as usual
-   ``cap_in_valid`` in the first cycle after reset      Not sampled until two ``clk_cap`` cycles after the reset
-   ===================================================  ==========================================================
+   ``cap_in_valid`` in the first cycle after reset      First sampled at the third ``clk_cap`` rising edge after ``rst_cap_n`` rises
+   ===================================================  ==================================================================================
 
 8. Pass-through
 ===============

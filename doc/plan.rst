@@ -135,8 +135,14 @@ than the 16 credits.
 -----------
 
 The latency budget is derived below for the worst lane, with the egress
-always ready, counting cycles from the shot's last beat. ``W`` is
-``REF_CELLS`` + 33, the half width of a re-run.
+always ready. It counts from the later of the shot's last beat and the
+departure of the previous shot's last end-of-shot word, since the beat
+that ends a shot waits for that word (section 3.3). For shots at the
+required rate whose words the egress can carry, the previous shot's
+words have left by the last beat, and the count starts there. A source
+faster than the required rate after a heavy shot makes the beat wait
+in the input slice, and the wait adds to the time from its transfer.
+``W`` is ``REF_CELLS`` + 33, the half width of a re-run.
 
 .. table:: Latency budget at REF_CELLS = 8
 
@@ -167,10 +173,13 @@ cycle 830 (910 at ``REF_CELLS`` = 12), inside the limit of 1,000 cycles.
 
 A detector FIFO never overflows because the ingress holds one credit
 for each of its words, whatever the loop latency. The masker FIFO
-stalls the re-run engine when full. The beat that ends a shot waits
-until every lane has sent the previous shot's end-of-shot word, so a
-lane never holds more than two shots and the shot number's bit 0 tells
-their words apart.
+stalls the re-run engine when full. The beat that ends shot ``s+1``
+waits until every lane has passed shot ``s``'s end-of-shot word from
+its masker FIFO on toward the egress, so a lane never holds more than
+two shots and the shot number's bit 0 tells their words apart. The
+word may still wait there while ``m_axis_tready`` is low, and with the
+egress stopped the port then takes that beat and beats of shot
+``s+2``.
 
 4. Clocks and modes
 ===================

@@ -79,7 +79,7 @@ out is in the notes below.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Shot period | at most 1,024 cycles | 520 cycles | A sign-off bench, workload |
-| Shot latency | at most 1,000 cycles | 470 cycles | A sign-off bench, workload |
+| Shot latency, egress ready | last end-of-shot word within 1,000 cycles of the later of the last beat's transfer and the previous shot's last end-of-shot word | 470 cycles | A sign-off bench, workload |
 | Cell count | about 33,000 cells | 72,740 logic cells, 16,073 flops (`REF_CELLS` = 6) | synthesis |
 | Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; A sign-off goals |
 | Utilization | 52% at floorplan | 52.0% with spares, 60.0% routed without row fill | floorplan check |
