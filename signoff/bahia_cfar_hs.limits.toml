@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 33,000 cells; this ceiling is twice that estimate
-cells = 66000
+# Planned size, about 33,000 cells (requirements, scope)
+cells = 33000
 
 [limits]
 ir_drop_pct = 3
@@ -87,13 +87,14 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# Rate and shot latency, from the bench's workload run
+# Rate from the bench's workload run; shot latency, worst over the runs
+# that print it
 [[goal]]
 figure = "bench_shot_cycles"
 max = 1024
 
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max = 1000
 
 # Frozen outline: 52% utilization and a 2:1 rectangle around the frozen
