@@ -72,10 +72,7 @@ early: $(CHECK_ODB)
 
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
-    report-paths report-paths-bad ci-scan gds-bad release-inputs release-inputs-bad lp-pin-check-bad \
-    release-databases-bad release-lp-inputs release-lp-inputs-bad release-lp-database-bad bench-hs hs-tree-bad \
-    release-hs-inputs release-hs-inputs-bad release-hs-database-bad sa-pin-check-bad \
-    release-sa-inputs release-sa-inputs-bad release-sa-database-bad release-b-sources release-b-sources-bad \
+    report-paths report-paths-bad ci-scan gds-bad lp-pin-check-bad bench-hs hs-tree-bad sa-pin-check-bad \
     bench-sa-c sa-c-property sa-c-property-bad sa-c-model-bad sa-c-cases-check
 
 # The flush in CI runs on the placed database, where the chains are stitched
@@ -155,6 +152,11 @@ release:
 # --------------------------------------------------------------
 # Release 1.0 inputs
 # --------------------------------------------------------------
+
+# The input, database and source checks of releases 1.0 to 1.3 below
+# pass at their release commits (384d165, 524c3ee, 0a7aed9, d5fe65d).
+# The masking corrections since then change A's RTL, B's patch, the
+# model and the cases, so none of them is part of ci.
 
 # A and B of release 1.0 rebuild byte for byte only from the inputs they
 # had then: RTL, bench, model and cases, flow and ECO scripts, settings,

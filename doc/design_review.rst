@@ -353,10 +353,11 @@ failing case, the fix and the run or test that shows it (runs/sa-c-1.rst).
                    placed from the stream, so no bench case can    masker, proved with SymbiYosys and carried    and ``sa-c-property-bad`` (the
                    show that the set wins                          to the ECO's netlist by equivalence           clear-wins patch fails
                                                                                                                  ``set_wins``)
-   C4    Minor     A strict skip compare cannot be seen by any     Only the detector's strong compare changes;   C equivalence; interface
-                   test, because the skip never fires, and it      the skip compare stays, and the               specification, section 6.4
-                   would spend spares and routing in four lane     specification says why it never fires
-                   bands with Metal2 at 88% to 90%
+   C4    Minor     A strict skip compare differs from B's only     Only the detector's strong compare changes;   C equivalence; interface
+                   where pass 1 leaves pass 2's target exactly at  the skip compare stays, as the specification  specification, section 6.4
+                   the threshold, and it would spend spares and    states
+                   routing in four lane bands with Metal2 at 88%
+                   to 90%
    C5    Serious   C cases and model files under tests/cases or    The C cases, expected words and model rules   ``make release-b-sources`` and
                    model would change B's source stamp, restart    live in sa_c/ and are copied into the C       its failing case with an added
                    every derivative's synthesis and escape the     tree by make; CI checks B's source stamp      file, in CI

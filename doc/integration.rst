@@ -245,8 +245,8 @@ pins, pin order, outline, placement, clock tree and every layer below
 Metal1 of A, and its sign-off configuration checks each against the A
 database. B changes two egress behaviours (the interface specification,
 section 9). Bit 15 of each end-of-shot word carries the channel's
-overflow bit instead of 0, and a mask write whose sidelobe exceeds the
-residual writes 1 instead of 0. B's views are in views/b: its LEF and
+overflow bit instead of 0, and a mask write whose sidelobe is not below
+the residual writes 1 instead of 0. B's views are in views/b: its LEF and
 SDC equal A's (B's SDC keeps A's port reference registers, since B keeps
 A's clock tree), and its Liberty differs from A's in 6 slow-corner and 4
 fast-corner constraint values of pass-through inputs, by up to 5.9 ps,

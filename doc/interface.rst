@@ -293,21 +293,25 @@ enters the window as 65535.
 6.3 Targets and strong count
 ----------------------------
 
-The candidates are taken in bin order. The lane keeps at most two
-targets, never two within 31 bins of each other:
+The candidates are taken in bin order and form groups. A candidate
+starts a new group when it is the shot's first candidate or lies more
+than 31 bins after the candidate that started the current group. The
+strong count counts groups, so a sidelobe within 31 bins of its target
+never adds to it. Each group's target is its candidate of largest
+amplitude (the first one, on a tie), and the lane keeps the targets of
+at most two groups:
 
-1. If the kept target with the higher bin lies within 31 bins of the
-   candidate, the candidate replaces it when its amplitude is larger,
-   and is dropped otherwise.
+1. If the kept target with the higher bin belongs to the candidate's
+   group, the candidate replaces it when its amplitude is larger, and is
+   dropped otherwise.
 2. Otherwise, with fewer than two kept, the candidate is kept.
 3. Otherwise the candidate replaces the kept target of smaller amplitude
    (the later one, on a tie) when its own amplitude is larger, and is
    dropped otherwise.
 
-The strong count counts groups. A candidate starts a new group, and
-adds 1 to the count, when it is the shot's first candidate or lies more
-than 31 bins after the candidate that started the current group. A
-sidelobe within 31 bins of its target therefore never adds to the count.
+The lane thus keeps the targets of the two groups of largest amplitude,
+the earlier group on a tie. Two kept targets lie in different groups
+but can lie within 31 bins of each other.
 
 6.4 Mask passes and re-runs
 ---------------------------
@@ -323,7 +327,7 @@ that lies in the shot is written, in ascending order, with
     ``max(0, residual[j] - floor(r * E[|j-t|] / 65536))``
 
 in the A stepping. The B stepping writes 1 in place of 0 where the
-difference is negative (section 9).
+difference is 0 or negative (section 9).
 
 where ``E`` is the channel's envelope copy. The re-run then judges
 every CUT from ``t-R-33`` to ``t+R+33`` that lies in the shot, in
@@ -333,11 +337,12 @@ there. Re-runs find no strong candidates. Pass 2 starts after re-run 1
 has ended, so it sees the writes of pass 1. The end-of-shot word follows
 the last re-run, or the last judged CUT when no pass runs.
 
-The skip never takes place. Kept targets lie more than 31 bins apart and
-a pass writes only the 31 bins on either side of its own target, so each
-pass reads its target's unmasked amplitude, which is a strong
-candidate's and so not below the threshold. The compare stays as stated
-in every stepping.
+Pass 1 reads its target's unmasked amplitude, which is a strong
+candidate's, so it is never skipped. Pass 2 is skipped when its target
+lies within 31 bins of pass 1's and pass 1 has brought it below the
+strong threshold, that is, when the second target is within reach of
+the first one's sidelobes. The compare stays as stated in every
+stepping.
 
 7. Order and flow control
 =========================
@@ -437,7 +442,7 @@ strict strong threshold (section 9.3) and the overflow status register
    ===================================  ===============================  ===========================================
    Mask write where the sidelobe        0                                1
    exceeds the residual
-   Mask write where the difference      0                                0
+   Mask write where the difference      0                                1
    is exactly 0
    End-of-shot bit 15                   0                                The channel's overflow bit
    ===================================  ===============================  ===========================================
@@ -457,7 +462,7 @@ strict strong threshold (section 9.3) and the overflow status register
 
 In the B stepping a mask pass writes
 
-    ``residual[j] - s`` when ``residual[j]`` >= ``s``, else 1
+    ``residual[j] - s`` when ``residual[j]`` > ``s``, else 1
 
 with ``s = floor(r * E[|j-t|] / 65536)``. A bin that a pass empties
 therefore keeps one LSB, and an order statistic taken over emptied bins

@@ -82,9 +82,12 @@ has ended, so it sees the first pass's writes. The end-of-shot word
 follows the last re-run.
 
 The kept targets are chosen so that a sidelobe never takes a mask pass
-from a real target. A candidate within 31 bins of a kept target
-replaces it only when larger, and the strong count counts groups of
-candidates more than 31 bins apart.
+from a real target. Candidates form groups, each starting more than 31
+bins after the previous group's first candidate. The strong count counts
+the groups, and each group offers its largest candidate, so the passes
+go to the two largest groups that the count reports. Two such targets
+can lie within 31 bins of each other, and pass 2 is then skipped when
+pass 1 has masked its target below the strong threshold.
 
 2.4 Ingress and egress
 ----------------------
@@ -466,12 +469,14 @@ extraction.
 ==============
 
 The B stepping makes two changes, and A is built to take both with
-spare cells alone. The masker clamps an underflow to one LSB instead of
-zero, which adds an OR of the underflow into bit 0 of the write data. A
+spare cells alone. The masker writes one LSB instead of zero wherever
+the difference is 0 or negative. Since A clears every write data bit on
+an underflow, this ORs bit 0 with the NOR of bits 15 to 1, a tree of 16
+spare gates per lane. A
 sticky bit per channel is set by an end-of-shot word whose strong count
 is 3 and is returned in bit 15 of that channel's end-of-shot words. It
 needs a spare flop, two gates and a MUX2 per lane, and the flop's reset
-pin joins the core reset. Because both changes add a gate to a lane
+pin joins the core reset. Because both changes add logic to a lane
 path, A keeps at least 0.6 ns of setup slack on the masker write data
 and on the masker FIFO input. Bit 15 of the end-of-shot word already
 has its FIFO storage and egress path, because it sits on an amplitude

@@ -5,21 +5,22 @@
    end
  
 -  // floor(r * E / 65536) over two cycles, then subtracted and clamped at 0
-+  // floor(r * E / 65536) over two cycles, then subtracted. A negative
-+  // difference is written as 1, so that an emptied bin keeps one LSB.
++  // floor(r * E / 65536) over two cycles, then subtracted. A difference
++  // of 0 or less is written as 1, so that an emptied bin keeps one LSB.
    // The sum and the subtract are split at byte boundaries, because area
    // mapping turns each into one long ripple chain. Bits 15:8 of the sum
    // are bits 7:0 of the sidelobe, and bit 16 carries into its upper byte.
-@@ -432,7 +433,7 @@
+@@ -432,7 +433,8 @@
        write_pointer <= write_pointer + 9'd1;
      end
      bank_write_address <= write_pointer;
 -    bank_write_data    <= upper_difference[8] ? 16'h0000 : {upper_difference[7:0], lower_difference[7:0]};
-+    bank_write_data    <= upper_difference[8] ? 16'h0001 : {upper_difference[7:0], lower_difference[7:0]};
++    bank_write_data    <= upper_difference[8] || {upper_difference[7:0], lower_difference[7:0]} == 16'h0000
++                          ? 16'h0001 : {upper_difference[7:0], lower_difference[7:0]};
    end
  
    assign bank_write_enable = write_valid;
-@@ -477,11 +478,14 @@
+@@ -477,11 +479,14 @@
    // ============================================================
  
    logic word_loaded;
@@ -34,7 +35,7 @@
  
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -493,12 +497,21 @@
+@@ -493,12 +498,21 @@
      end
    end
  

@@ -109,15 +109,17 @@ def strong_candidates(values, detected, strong):
 
 
 def keep_targets(candidates):
-    """Apply the kept-target rule and count strong-target groups."""
+    """Group the candidates, count the groups and keep the targets of the
+    two groups of largest amplitude."""
     kept = []
     groups = 0
     group_start = None
     for index, amplitude in candidates:
-        if group_start is None or index - group_start > MASK_REACH:
+        new_group = group_start is None or index - group_start > MASK_REACH
+        if new_group:
             groups += 1
             group_start = index
-        if kept and index - kept[-1][0] <= MASK_REACH:
+        if not new_group and kept and kept[-1][0] >= group_start:
             if amplitude > kept[-1][1]:
                 kept[-1] = (index, amplitude)
         elif len(kept) < 2:
@@ -132,8 +134,8 @@ def keep_targets(candidates):
 
 def mask_write(residual, sidelobe, stepping):
     """Residual left by one mask write. Stepping B keeps one LSB where the
-    sidelobe exceeds the residual, and A clears the bin."""
-    if residual >= sidelobe:
+    sidelobe is not below the residual, and A clears the bin."""
+    if residual > sidelobe:
         return residual - sidelobe
     return 1 if stepping == 'B' else 0
 

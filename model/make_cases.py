@@ -476,6 +476,154 @@ def edge_shot(rng, rank, positions, sigma=250):
     return bins
 
 
+# --------------------------------------------------------------
+# Masking scenes on a flat floor
+# --------------------------------------------------------------
+
+RE_RUN_REACH = REF_CELLS + 33
+RE_RUN_CUTS = 2 * RE_RUN_REACH + 1
+
+
+def flat_shot(level=100):
+    return np.full((cfar.SHOT_BINS, cfar.CHANNELS), level, dtype=np.int64)
+
+
+def pass_words(shot, channel, pass_number):
+    """Detection words of one pass, as (bin, amplitude)."""
+    return [((word >> 16) & 0x1FF, word & 0xFFFF) for word in shot.words[channel][:-1]
+            if (word >> 26) & 3 == pass_number]
+
+
+def check_passes(model, targets, counts, found=True):
+    """The words of each re-run must lie around the listed target, in pass
+    order, and a channel with fewer targets must have no words of the
+    other passes. With found, every listed re-run has words. The strong
+    counts are given, and no overflow bit may be set."""
+    shot = model.shots[-1]
+    for channel, channel_targets in enumerate(targets):
+        for pass_number in (1, 2):
+            bins = [index for index, _ in pass_words(shot, channel, pass_number)]
+            if pass_number > len(channel_targets):
+                if bins:
+                    raise ValueError('shot %d ch%d: %d pass-%d words, expected none'
+                                     % (shot.index, channel, len(bins), pass_number))
+                continue
+            target = channel_targets[pass_number - 1]
+            if not bins and not found:
+                continue
+            if not bins or min(bins) < target - RE_RUN_REACH or max(bins) > target + RE_RUN_REACH:
+                raise ValueError('shot %d ch%d: pass-%d words at bins %s, not around bin %d'
+                                 % (shot.index, channel, pass_number,
+                                    '%d to %d' % (min(bins), max(bins)) if bins else 'none',
+                                    target))
+        end = shot.words[channel][-1]
+        if (end >> 18) & 3 != counts[channel] or (end >> 15) & 1:
+            raise ValueError('shot %d ch%d: strong count %d and overflow %d, expected %d and 0'
+                             % (shot.index, channel, (end >> 18) & 3, (end >> 15) & 1,
+                                counts[channel]))
+
+
+def check_no_single_lsb(model, target):
+    """No pass-1 detection of amplitude 1 may sit beside the target."""
+    shot = model.shots[-1]
+    for channel in range(cfar.CHANNELS):
+        found = [index for index, amplitude in pass_words(shot, channel, 1)
+                 if amplitude == 1 and index != target]
+        if found:
+            raise ValueError('shot %d ch%d: pass-1 words of amplitude 1 at bins %s'
+                             % (shot.index, channel, found))
+
+
+def check_full_reruns(model, limit):
+    """Both re-runs of every lane must find every CUT, with fewer than
+    limit words in the shot."""
+    shot = model.shots[-1]
+    for channel in range(cfar.CHANNELS):
+        counts = [len(pass_words(shot, channel, pass_number)) for pass_number in (1, 2)]
+        if counts != [RE_RUN_CUTS] * 2:
+            raise ValueError('shot %d ch%d: re-runs found %d and %d CUTs, expected %d each'
+                             % (shot.index, channel, counts[0], counts[1], RE_RUN_CUTS))
+    words = sum(len(shot.words[channel]) for channel in range(cfar.CHANNELS))
+    if words >= limit:
+        raise ValueError('shot %d: %d words, the limit is %d' % (shot.index, words, limit))
+
+
+def latency_shot(targets, tail=24):
+    """Plateaus of 20000 around each 60000 target and shoulders of 1000
+    just past the mask reach, on a floor of 100, with a rising ramp over
+    the last bins."""
+    bins = flat_shot()
+    for target in targets:
+        for distance in range(1, RE_RUN_REACH + 1):
+            level = 20000 if distance <= cfar.MASK_REACH else 1000
+            bins[target - distance, :] = level
+            bins[target + distance, :] = level
+        bins[target, :] = 60000
+    ramp = 1000 + 100 * np.arange(tail)
+    bins[cfar.SHOT_BINS - tail:, :] = ramp[:, None]
+    return bins
+
+
+def flat_scenes(stream):
+    # Words still owed at a core reset are dropped by the bench, so the
+    # run drains first.
+    stream.drain()
+    stream.reset(True, False, 4)
+    channels = range(cfar.CHANNELS)
+
+    # chained groups, every bin a detection at scale 0
+    stream.write_table([65535 if address % 32 == 0 else 1000 for address in range(256)])
+    stream.commands([write_register_cmd(channel, cfar.REG_CODE, 0) for channel in channels]
+                    + [write_register_cmd(channel, cfar.REG_SCALE, 0) for channel in channels])
+    set_strong(stream, [4000] * 4)
+    bins = flat_shot()
+    bins[[100, 130, 161], 0] = [5000, 6000, 7000]
+    bins[[300, 320, 340, 360], 1] = [5000, 5500, 6000, 6500]
+    stream.shot(bins)
+    stream.expect(functools.partial(check_passes, targets=[[161, 130], [360, 320], [], []],
+                                    counts=[2, 2, 0, 0]))
+
+    # The sidelobe of 20000 leaves exactly 0 on bins of 20000 and -1 on
+    # bins of 19999 (odd bins on ch0 and ch1, bins 1 modulo 6 on ch2 and
+    # ch3). B writes 1 in both cases.
+    envelope = [65535] + [32768] * cfar.MASK_REACH
+    stream.write_table(envelope)
+    stream.commands([write_register_cmd(channel, cfar.REG_SCALE, 0x10) for channel in channels]
+                    + [write_register_cmd(channel, cfar.REG_RANK, rank)
+                       for channel, rank in enumerate([1, 3, 6, 9])])
+    set_strong(stream, [30000] * 4)
+    bins = flat_shot()
+    for index in range(200 - cfar.MASK_REACH, 200 + cfar.MASK_REACH + 1):
+        bins[index, :2] = 20000 - index % 2
+        bins[index, 2:] = 20000 - int(index % 6 == 1)
+    bins[200, :] = 40000
+    stream.shot(bins)
+    stream.expect(functools.partial(check_strong_counts, counts=[1] * 4))
+    stream.expect(functools.partial(check_no_single_lsb, target=200))
+
+    # Pass 1 at bin 125 takes 10000 from bin 133, the target of the
+    # second group, which then falls below the threshold and skips pass 2.
+    set_strong(stream, [4000] * 4)
+    bins = flat_shot()
+    bins[[100, 125, 133], :] = [[5000], [20000], [6000]]
+    stream.shot(bins)
+    stream.expect(functools.partial(check_passes, targets=[[125]] * 4, counts=[2] * 4,
+                                    found=False))
+
+    # worst-case latency, one shot every 1,024 cycles
+    # Entry 0 is 0, so each target keeps its amplitude and the residual
+    # falls away from it. Every re-run CUT then lies above the minimum of
+    # its window.
+    stream.write_table([500 * distance for distance in range(32)])
+    stream.commands([write_register_cmd(channel, cfar.REG_RANK, 1) for channel in channels])
+    set_strong(stream, [50000] * 4)
+    stream.figures()
+    for _ in range(4):
+        stream.shot(latency_shot([150, 350]))
+        stream.expect(functools.partial(check_full_reruns, limit=1000))
+        stream.idle(cfar.SHOT_BINS)
+
+
 def run_masking():
     rng = np.random.default_rng(303)
     stream = Stream()
@@ -583,6 +731,8 @@ def run_masking():
     for _ in range(4):
         stream.shot(realistic_shot(rng, table, codes, weak=(1, 4), strong=(2, 5),
                                    strong_range=(4000, 60000)))
+
+    flat_scenes(stream)
     stream.end()
     return stream
 

@@ -149,15 +149,17 @@ module cfar_lane #(
 
   // Kept targets
   // Slot 1 holds the target of the higher bin, slot 0 the other one.
+  // Slot 1 belongs to the current group while its bin is not below the
+  // bin of the candidate that started the group.
   logic [1:0]       kept_valid;
   logic [1:0][8:0]  kept_bin;
   logic [1:0][15:0] kept_amplitude;
   logic [1:0]       next_valid;
   logic [1:0][8:0]  next_bin;
   logic [1:0][15:0] next_amplitude;
-  logic [9:0]       target_distance;
   logic [9:0]       group_distance;
   logic             new_group;
+  logic             group_kept;
 
   always_comb begin
     kept_valid      = target_valid[detector_bank];
@@ -166,11 +168,11 @@ module cfar_lane #(
     next_valid      = kept_valid;
     next_bin        = kept_bin;
     next_amplitude  = kept_amplitude;
-    target_distance = {1'b0, detector_bin} - {1'b0, kept_bin[1]};
     group_distance  = {1'b0, detector_bin} - {1'b0, context_group_bin[detector_bank]};
     new_group       = context_strong_count[detector_bank] == 2'd0 || group_distance > 10'd31;
+    group_kept      = kept_valid[1] && kept_bin[1] >= context_group_bin[detector_bank];
 
-    if (kept_valid[1] && target_distance <= 10'd31) begin
+    if (!new_group && group_kept) begin
       if (detector_amplitude > kept_amplitude[1]) begin
         next_bin[1]       = detector_bin;
         next_amplitude[1] = detector_amplitude;
