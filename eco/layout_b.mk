@@ -57,13 +57,29 @@ $(B_ECO_WORK)/b_2_route.odb: $(B_ECO_WORK)/b_1_rewire.odb $(call b_stamp,eco/rou
 	  test -f $@ && exit 0; \
 	done; exit 1
 
+# DEF comparison of a metal-only change with its base. A held net that
+# a route round released and routed again to the very same wires is
+# taken off the released list, since the comparison fails a listed net
+# that did not change, and a rewired net must always change. Arguments:
+# base DEF, new DEF, rewired nets, released nets of every round, the
+# released list that stays, report folder.
+define compare_change
+	LC_ALL=C sort -u $(4) > $(5).all
+	tclsh eco/compare_b.tcl $(1) $(2) $(3) $(5).all > $(6)/6_final_compare_all.rpt || true
+	sed -n 's/^compare: FAIL listed net \(.*\) is unchanged$$/\1/p' $(6)/6_final_compare_all.rpt \
+	  | LC_ALL=C sort -u > $(5).same
+	LC_ALL=C comm -23 $(5).all $(5).same > $(5)
+	LC_ALL=C sort -u $(3) | LC_ALL=C comm -12 - $(5).same | grep -q . && \
+	  { echo "a rewired net kept its wires"; rm -f $@; exit 1; } || true
+	set -o pipefail; tclsh eco/compare_b.tcl $(1) $(2) $(3) $(5) \
+	  | tee $(6)/6_final_compare.rpt || { rm -f $@; exit 1; }
+endef
+
 # The final database stands only once the DEF compares clean with A's
 $(B_FLOW_BUILD)/6_final.odb: $(B_ECO_WORK)/b_2_route.odb \
     $(call b_stamp,eco/splice_b.tcl eco/compare_b.tcl $(A_FLOW_BUILD)/6_final.def)
 	$(call b_orfs,$(B_FLOW_BUILD),$(B_ECO_WORK)) run RUN_SCRIPT=eco/splice_b.tcl RUN_LOG_NAME_STEM=b_3_splice
-	set -o pipefail; tclsh eco/compare_b.tcl $(A_FLOW_BUILD)/6_final.def $(B_FLOW_BUILD)/6_final.def \
-	  $(B_ECO_WORK)/b_touched_nets.txt $(B_ECO_WORK)/b_released_nets.txt \
-	  | tee $(B_FLOW_BUILD)/reports/6_final_compare.rpt || { rm -f $@; exit 1; }
+	$(call compare_change,$(A_FLOW_BUILD)/6_final.def,$(B_FLOW_BUILD)/6_final.def,$(B_ECO_WORK)/b_touched_nets.txt,$(B_ECO_WORK)/b_released_nets.txt,$(B_ECO_WORK)/b_released_changed.txt,$(B_FLOW_BUILD)/reports)
 
 $(B_FLOW_BUILD)/6_final.def $(B_FLOW_BUILD)/6_final.v $(B_FLOW_BUILD)/6_final.sdc: $(B_FLOW_BUILD)/6_final.odb ;
 
@@ -94,6 +110,14 @@ gds-b: $(B_FLOW_BUILD)/6_final.gds
 # check of the rewiring. The second runs in a folder of its own.
 B_BAD = $(B_ECO_WORK)/bad
 
+# A bad case of the ECO script, which must stop with the given error.
+# Arguments: case, line the script prints, error, what is wrong.
+b_bad_case = if ECO_BAD_CASE=$(1) $(call b_orfs,$(B_BAD),$(B_BAD)) run RUN_SCRIPT=eco/stepping_b.tcl \
+	       RUN_LOG_NAME_STEM=$(1) > /dev/null 2>&1; then echo "eco-b-bad: $(4) passed"; exit 1; fi; \
+	     grep -q "$(2)" $(B_BAD)/logs/ihp-sg13g2/bahia_cfar/base/$(1).log; \
+	     grep -q "$(3)" $(B_BAD)/logs/ihp-sg13g2/bahia_cfar/base/$(1).log; \
+	     echo "eco-b-bad: $(4) failed as expected"
+
 eco-b-bad:
 	test -f $(B_FLOW_BUILD)/6_final.def
 	@mkdir -p $(B_BAD)
@@ -104,17 +128,13 @@ eco-b-bad:
 	       $$0 = substr($$0, 1, RSTART - 1) "( " x + 480 " " substr($$0, RSTART + RLENGTH); moved = 1 } \
 	     { print }' $(B_FLOW_BUILD)/6_final.def > $(B_BAD)/moved_clock.def
 	if tclsh eco/compare_b.tcl $(A_FLOW_BUILD)/6_final.def $(B_BAD)/moved_clock.def \
-	     $(B_ECO_WORK)/b_touched_nets.txt $(B_ECO_WORK)/b_released_nets.txt > $(B_BAD)/moved_clock.log; then \
+	     $(B_ECO_WORK)/b_touched_nets.txt $(B_ECO_WORK)/b_released_changed.txt > $(B_BAD)/moved_clock.log; then \
 	  echo "eco-b-bad: the moved clock wire passed"; exit 1; fi
 	test "$$(grep -c '^compare: FAIL' $(B_BAD)/moved_clock.log)" -eq 1
 	grep -q "^compare: FAIL clock net .* changed outside the listed nets$$" $(B_BAD)/moved_clock.log
 	@echo "eco-b-bad: the moved clock wire failed as expected"
-	if ECO_BAD_CASE=swapped_legs $(call b_orfs,$(B_BAD),$(B_BAD)) run RUN_SCRIPT=eco/stepping_b.tcl \
-	     RUN_LOG_NAME_STEM=swapped_legs > /dev/null 2>&1; then \
-	  echo "eco-b-bad: the swapped mux legs passed"; exit 1; fi
-	grep -q "bad case: lane 0 word mux legs swapped" $(B_BAD)/logs/ihp-sg13g2/bahia_cfar/base/swapped_legs.log
-	grep -q "FLW-0086.*lane 0: overflow logic wrong" $(B_BAD)/logs/ihp-sg13g2/bahia_cfar/base/swapped_legs.log
-	@echo "eco-b-bad: the swapped mux legs failed as expected"
+	$(call b_bad_case,swapped_legs,bad case: lane 0 word mux legs swapped,FLW-0086.*lane 0: overflow logic wrong,the swapped mux legs)
+	$(call b_bad_case,clamp_input,bad case: lane 0 clamp NOR takes bit 1 twice,FLW-0087.*lane 0: write data bit 0,the clamp NOR with bit 1 twice)
 
 # --------------------------------------------------------------
 # Hand-off views and sign-off of B

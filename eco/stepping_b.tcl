@@ -253,6 +253,11 @@ foreach lane $lanes {
   puts $trace_report [format "  %-22s %s" "write data bit 0" "[$write_bit getName], D [[pin_net $write_bit D] getName] from [$clamp_gate getName] ([[$clamp_gate getMaster] getName])"]
   puts $trace_report [format "  %-22s %s" "borrow" "[$borrow_net getName] into [pin_name $borrow_pin], clears $borrow_bits of 16 write data bits, active high"]
   puts $trace_report [format "  %-22s %s" "borrow sources" [join $borrow_sources " "]]
+  set upper_data {}
+  for {set bit 1} {$bit < 16} {incr bit} {
+    lappend upper_data [pin_net [register $prefix.masker_write_data\[$bit\]] D]
+  }
+  puts $trace_report [format "  %-22s %s" "write data bits 15:1" "D nets [[lindex $upper_data 0] getName] to [[lindex $upper_data end] getName]"]
 
   # Word bit 15 and the detection load that selects its amplitude
   set word_bit [register $prefix.masker_word\[15\]]
@@ -363,7 +368,7 @@ foreach lane $lanes {
 
   dict set trace $lane [dict create \
     write_bit $write_bit clamp_gate $clamp_gate data_pin $data_pin data_polarity $data_polarity \
-    borrow_pin $borrow_pin borrow_net $borrow_net \
+    borrow_pin $borrow_pin borrow_net $borrow_net upper_data $upper_data \
     word_bit $word_bit word_gate $word_gate select_pin $select_pin select_family $select_family \
     amplitude_pin $amplitude_pin amplitude_polarity $amplitude_polarity detection_level $detection_level \
     end_family $end_family end_level $end_level count_families $count_families]
@@ -514,8 +519,7 @@ proc pins_under_clock {insts} {
 # flop clocked much earlier than the word register would eat its hold
 # margin. The nearest free group whose flop's fast-corner clock comes
 # no more than 100 ps ahead of the word register's, and whose pins are
-# clear of clock wires, takes the overflow logic. The nearest other
-# free group with its OR clear takes the clamp.
+# clear of clock wires, takes the overflow logic.
 set early_limit 0.100
 set used {}
 set choice {}
@@ -545,25 +549,8 @@ foreach lane $lanes {
   }
   lappend used $overflow_group
 
-  set clamp_gate [dict get $trace $lane clamp_gate]
-  set ranked [lsort -real -index 1 [lmap prefix $free_groups {
-    if {$prefix in $used} continue
-    list $prefix [distance [group_centre [dict get $groups $prefix]] [centre $clamp_gate]]
-  }]]
-  set clamp_group ""
-  foreach entry $ranked {
-    lassign $entry prefix gap
-    if {![llength [pins_under_clock [list [group_cell [dict get $groups $prefix] sg13g2_or2_1]]]]} {
-      lassign $entry clamp_group clamp_gap
-      break
-    }
-  }
-  if {$clamp_group eq ""} {
-    utl::error FLW 95 "lane $lane: no free spare OR clear of clock wires"
-  }
-  lappend used $clamp_group
   dict set choice $lane [dict create overflow $overflow_group overflow_gap $overflow_gap \
-    word_arrival $word_arrival clamp $clamp_group clamp_gap $clamp_gap]
+    word_arrival $word_arrival]
 }
 
 # --------------------------------------------------------------
@@ -652,6 +639,56 @@ proc tap {family polarities point what} {
   return [lrange $best 0 1]
 }
 
+# Single spare cells for the clamp, from groups that the overflow logic
+# left whole. The nearest unused cell of the wanted masters with its pins
+# clear of clock wires is taken.
+set taken {}
+proc take_cell {masters point what} {
+  set best {}
+  dict for {prefix members} $::groups {
+    if {$prefix in $::used} continue
+    set ties [group_ties $members]
+    foreach inst $members {
+      if {[[$inst getMaster] getName] ni $masters} continue
+      if {[dict exists $::taken [$inst getName]] || ![cell_unused $inst $ties]} continue
+      set gap [distance [centre $inst] $point]
+      if {[llength $best] && $gap >= [lindex $best 1]} continue
+      if {[llength [pins_under_clock [list $inst]]]} continue
+      set best [list $inst $gap]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 95 "no free spare cell ([join $masters " "]) for $what"
+  }
+  dict set ::taken [[lindex $best 0] getName] 1
+  return [lindex $best 0]
+}
+
+# Gate of the clamp logic on new output net NAME. A NOR may be an a21oi
+# with both AND inputs on the first net.
+proc clamp_cell {kind inputs name point} {
+  set masters [dict get {nor {sg13g2_nor2_1 sg13g2_a21oi_1} nand sg13g2_nand2_1 and sg13g2_and2_1
+                         or sg13g2_or2_1 inv sg13g2_inv_1} $kind]
+  set inst [take_cell $masters $point $name]
+  set net [drive_new_net $inst $name]
+  switch [[$inst getMaster] getName] {
+    sg13g2_a21oi_1 {
+      rewire [$inst findITerm A1] [lindex $inputs 0]
+      rewire [$inst findITerm A2] [lindex $inputs 0]
+      rewire [$inst findITerm B1] [lindex $inputs 1]
+    }
+    sg13g2_inv_1 {
+      rewire [$inst findITerm A] [lindex $inputs 0]
+    }
+    default {
+      rewire [$inst findITerm A] [lindex $inputs 0]
+      rewire [$inst findITerm B] [lindex $inputs 1]
+    }
+  }
+  lappend ::clamp_cells $inst
+  return $net
+}
+
 set wiring {}
 foreach lane $lanes {
   set name "eco_b_lane$lane"
@@ -707,28 +744,33 @@ foreach lane $lanes {
   rewire [$mux findITerm [expr {$select_level ? "A0" : "A1"}]] $shot_overflow
   rewire [$word_bit findITerm D] $word_next
 
-  # Clamp. The borrow net already drives eight loads, so the OR takes the
-  # clamp gate's place on it and that input goes to the spare group's
-  # tie-low, which leaves the clamp gate passing lower_difference[0].
-  set clamp_members [dict get $groups [dict get $choice $lane clamp]]
-  set clamp_or   [group_cell $clamp_members sg13g2_or2_1]
-  set clamp_gate [dict get $trace $lane clamp_gate]
-  set borrow_pin [dict get $trace $lane borrow_pin]
-  set borrow_net [dict get $trace $lane borrow_net]
+  # Clamp. Bits 15:1 of A's write data are all 0 on a borrow, so bit 0
+  # takes A's bit 0 OR the NOR of bits 15:1, and a difference of 0 or
+  # less writes 1. The NOR is a tree of four levels.
   set write_bit  [dict get $trace $lane write_bit]
   set kept_data  [pin_net $write_bit D]
-  set write_next [drive_new_net $clamp_or ${name}_write_bit0]
-  rewire [$clamp_or findITerm A] $kept_data
-  rewire [$clamp_or findITerm B] $borrow_net
-  set tie_low ""
-  foreach tie [group_ties $clamp_members] {
-    if {[llength [load_pins $tie]] < 8} { set tie_low $tie }
+  set upper_data [dict get $trace $lane upper_data]
+  set point      [centre $write_bit]
+  set ::clamp_cells {}
+  set pairs {}
+  for {set k 0} {$k < 7} {incr k} {
+    lappend pairs [clamp_cell nor [lrange $upper_data [expr {2 * $k}] [expr {2 * $k + 1}]] \
+                     ${name}_clamp_nor$k $point]
   }
-  rewire $borrow_pin $tie_low
+  lappend pairs [clamp_cell inv [list [lindex $upper_data 14]] ${name}_clamp_bit15_inverted $point]
+  set quads {}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend quads [clamp_cell nand [lrange $pairs [expr {2 * $k}] [expr {2 * $k + 1}]] \
+                     ${name}_clamp_or$k $point]
+  }
+  set halves [list [clamp_cell nor [lrange $quads 0 1] ${name}_clamp_zero_low $point] \
+                   [clamp_cell nor [lrange $quads 2 3] ${name}_clamp_zero_high $point]]
+  set zero [clamp_cell and $halves ${name}_clamp_zero $point]
+  set write_next [clamp_cell or [list $kept_data $zero] ${name}_write_bit0 $point]
   rewire [$write_bit findITerm D] $write_next
 
   dict set wiring $lane [dict create flop $flop gates [list $nand $nor $aoi $inv $and $or $mux] \
-    clamp_or $clamp_or tie_low $tie_low count0 $count0 count1 $count1 end_tap $end_tap \
+    clamp_cells $::clamp_cells kept_data $kept_data count0 $count0 count1 $count1 end_tap $end_tap \
     select $select select_level $select_level overflow $overflow amplitude_leg $amplitude_leg]
 }
 
@@ -744,6 +786,15 @@ if {[info exists ::env(ECO_BAD_CASE)] && $::env(ECO_BAD_CASE) eq "swapped_legs"}
   rewire [$mux findITerm A0] $second
   rewire [$mux findITerm A1] $first
   puts "bad case: lane 0 word mux legs swapped"
+}
+
+# The bad case for the clamp check puts bit 1 on both inputs of lane 0's
+# first NOR, so that bit 2 is left out
+if {[info exists ::env(ECO_BAD_CASE)] && $::env(ECO_BAD_CASE) eq "clamp_input"} {
+  set nor [lindex [dict get $wiring 0 clamp_cells] 0]
+  set inputs [input_pins $nor]
+  rewire [lindex $inputs end] [[lindex $inputs 0] getNet]
+  puts "bad case: lane 0 clamp NOR takes bit 1 twice"
 }
 
 # Net values through a list of gates, from values given on their inputs
@@ -796,15 +847,24 @@ foreach lane $lanes {
       }
     }
   }
-  set clamp_gate [dict get $trace $lane clamp_gate]
-  set data_pin [dict get $trace $lane data_pin]
-  foreach lower {0 1} {
-    foreach borrow {0 1} {
-      set values [dict create [$data_pin getNet] [expr {$lower ^ [dict get $trace $lane data_polarity]}] \
-                    [dict get $wires tie_low] 0 [dict get $trace $lane borrow_net] $borrow]
-      set values [evaluate_gates [list $clamp_gate [dict get $wires clamp_or]] $values]
-      if {[dict get $values [pin_net [dict get $trace $lane write_bit] D]] != ($lower || $borrow)} {
-        utl::error FLW 87 "lane $lane: write data bit 0 is not lower_difference\[0\] | borrow"
+  set upper_data [dict get $trace $lane upper_data]
+  set cases [list 0 [expr {0x7fff}]]
+  for {set bit 0} {$bit < 15} {incr bit} {
+    lappend cases [expr {1 << $bit}] [expr {0x7fff ^ (1 << $bit)}]
+  }
+  expr {srand(1)}
+  for {set k 0} {$k < 64} {incr k} {
+    lappend cases [expr {int(rand() * 0x8000)}]
+  }
+  foreach upper $cases {
+    foreach kept {0 1} {
+      set values [dict create [dict get $wires kept_data] $kept]
+      for {set bit 0} {$bit < 15} {incr bit} {
+        dict set values [lindex $upper_data $bit] [expr {($upper >> $bit) & 1}]
+      }
+      set values [evaluate_gates [dict get $wires clamp_cells] $values]
+      if {[dict get $values [pin_net [dict get $trace $lane write_bit] D]] != ($kept || $upper == 0)} {
+        utl::error FLW 87 "lane $lane: write data bit 0 is not bit 0 | (bits 15:1 == 0) at bits 15:1 = $upper, bit 0 = $kept"
       }
     }
   }
@@ -870,12 +930,15 @@ foreach lane $lanes {
   }]
   puts $report [format "%-5s %-9s %-15s %9.1f  %s" $lane overflow [dict get $choice $lane overflow] \
                   [dict get $choice $lane overflow_gap] [join $cells " "]]
-  puts $report [format "%-5s %-9s %-15s %9.1f  %s" $lane clamp [dict get $choice $lane clamp] \
-                  [dict get $choice $lane clamp_gap] "or2_1, tie-low [[dict get $wires tie_low] getName]"]
+  set point [centre [dict get $trace $lane write_bit]]
+  foreach inst [dict get $wires clamp_cells] {
+    regexp {^(spare_x\d+_y\d+)_(.*)$} [$inst getName] -> prefix cell
+    puts $report [format "%-5s %-9s %-15s %9.1f  %s" $lane clamp $prefix [distance [centre $inst] $point] $cell]
+  }
 }
 puts $report ""
-puts $report "Gaps are from the group's centre to the word bit 15 register (overflow) or to the"
-puts $report "write data bit 0 gate (clamp), Manhattan."
+puts $report "Gaps are from the group's centre to the word bit 15 register (overflow), or from"
+puts $report "the cell to the write data bit 0 register (clamp), Manhattan."
 puts $report ""
 puts $report [format "%-5s %-15s %9s %10s %10s %10s  %s" lane candidate "gap (um)" "fast (ns)" "slow (ns)" "word fast" "pins under clock wires"]
 foreach lane $lanes {

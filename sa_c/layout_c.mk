@@ -99,25 +99,11 @@ $(SA_C_CROSSING)/b_2_route.odb: $(SA_C_LOCAL)/flow/6_final.odb $(SA_C_STAMPS)/SA
 	$(call sa_c_route,$(SA_C_CROSSING),$(SA_C_CROSSING)/flow,$(SA_C_UPPER_ROUTE))
 
 # The final database stands only once its DEF compares clean with the
-# compact derivative's, outside the nets of both passes. A held net that
-# a pass released and routed again to the very same wires is taken off
-# the released list, since the comparison fails a listed net that did
-# not change, and a rewired net must always change.
+# compact derivative's, outside the nets of both passes
 $(SA_C_FLOW)/6_final.odb: $(SA_C_CROSSING)/b_2_route.odb $(call sa_c_stamp,eco/compare_b.tcl $(SA_FLOW)/6_final.def)
 	$(call sa_c_orfs,$(SA_C_FLOW),$(SA_C_CROSSING)) run RUN_SCRIPT=eco/splice_b.tcl RUN_LOG_NAME_STEM=c_3_splice
 	cat $(SA_C_WORK)/b_touched_nets.txt > $(SA_C_WORK)/c_changed_nets.txt
-	cat $(SA_C_LOCAL)/b_released_nets.txt $(SA_C_CROSSING)/b_released_nets.txt | LC_ALL=C sort -u \
-	  > $(SA_C_WORK)/c_released_all.txt
-	tclsh eco/compare_b.tcl $(SA_FLOW)/6_final.def $(SA_C_FLOW)/6_final.def \
-	  $(SA_C_WORK)/c_changed_nets.txt $(SA_C_WORK)/c_released_all.txt > $(SA_C_FLOW)/reports/6_final_compare_all.rpt || true
-	sed -n 's/^compare: FAIL listed net \(.*\) is unchanged$$/\1/p' $(SA_C_FLOW)/reports/6_final_compare_all.rpt \
-	  | LC_ALL=C sort -u > $(SA_C_WORK)/c_released_same.txt
-	LC_ALL=C comm -23 $(SA_C_WORK)/c_released_all.txt $(SA_C_WORK)/c_released_same.txt > $(SA_C_WORK)/c_released_nets.txt
-	LC_ALL=C comm -12 $(SA_C_WORK)/c_changed_nets.txt $(SA_C_WORK)/c_released_same.txt | grep -q . && \
-	  { echo "a rewired net kept its wires"; rm -f $@; exit 1; } || true
-	set -o pipefail; tclsh eco/compare_b.tcl $(SA_FLOW)/6_final.def $(SA_C_FLOW)/6_final.def \
-	  $(SA_C_WORK)/c_changed_nets.txt $(SA_C_WORK)/c_released_nets.txt \
-	  | tee $(SA_C_FLOW)/reports/6_final_compare.rpt || { rm -f $@; exit 1; }
+	$(call compare_change,$(SA_FLOW)/6_final.def,$(SA_C_FLOW)/6_final.def,$(SA_C_WORK)/c_changed_nets.txt,$(SA_C_LOCAL)/b_released_nets.txt $(SA_C_CROSSING)/b_released_nets.txt,$(SA_C_WORK)/c_released_nets.txt,$(SA_C_FLOW)/reports)
 
 $(SA_C_FLOW)/6_final.def $(SA_C_FLOW)/6_final.v $(SA_C_FLOW)/6_final.sdc $(SA_C_FLOW)/6_final.spef: $(SA_C_FLOW)/6_final.odb ;
 
