@@ -442,7 +442,8 @@ The run is recorded in runs/release-1.0.rst.
    Utilization routed, no row fill     \-                      60.0%                       sign-off
    Spare groups and area               about 2.9%              496 groups, 3.47%           floorplan check
    Shot period                         520 cycles at R = 6     520 cycles                  sign-off bench
-   Shot latency                        at most 1,000 cycles    470 cycles                  sign-off bench
+   Shot latency, workload run          at most 1,000 cycles    470 cycles                  sign-off bench
+   Shot latency, worst case            at most 1,000 cycles    770 cycles                  route-7 sign-off bench
    clk_core setup WNS                  met                     +0.421 ns                   sign-off
    clk_cap setup WNS                   met                     met                         sign-off
    Hold WNS                            met                     +0.061 ns                   sign-off
@@ -460,7 +461,11 @@ The cell count is 2.2 times the plan's figure at every legal value of
 ``REF_CELLS``, so the value nearest the plan was kept and the outline
 grew with the measured area. The lanes' window engines and maskers,
 with the register stages that placed timing called for, make up most
-of it. The shot period and latency come from the bench's workload run.
+of it. The shot period and the first latency come from the bench's
+workload run. The worst-case latency comes from the masking run's shots
+of section 3.2, offered one per 1,024 cycles with every re-run CUT a
+detection, in the sign-off bench of run route-7 on the RTL with the
+masking corrections (``bench_max_latency_cycles``).
 The reserves and the clock figures are from the project's path and
 clock reports on the final database, with each corner's scaled
 extraction.

@@ -1,34 +1,34 @@
 name,figure,value
 bahia_cfar,bench_latency_cycles,470
 bahia_cfar,bench_shot_cycles,520
-bahia_cfar,cell_area_um2,2.11988e+06
+bahia_cfar,cell_area_um2,2.11872e+06
 bahia_cfar,core_area_um2,4.75701e+06
 bahia_cfar,die_area_um2,4.96093e+06
 bahia_cfar,excepted_endpoints,12
 bahia_cfar,exceptions,9
-bahia_cfar,hold_slack_ns,0.061271
+bahia_cfar,hold_slack_ns,0.073762
 bahia_cfar,max_delays_ns,18.333
 bahia_cfar,period_ns,8.333
-bahia_cfar,power_mw,105.426
-bahia_cfar,setup_slack_ns,0.421177
-bahia_cfar,synth_cells,147878
+bahia_cfar,power_mw,105.51
+bahia_cfar,setup_slack_ns,0.586672
+bahia_cfar,synth_cells,147763
 bahia_cfar,timed_endpoints,104876
-bahia_cfar,wire_length_um,5.70742e+06
+bahia_cfar,wire_length_um,5.68476e+06
 bahia_cfar-b,bench_latency_cycles,470
 bahia_cfar-b,bench_shot_cycles,520
-bahia_cfar-b,cell_area_um2,2.11988e+06
+bahia_cfar-b,cell_area_um2,2.11872e+06
 bahia_cfar-b,core_area_um2,4.75701e+06
 bahia_cfar-b,die_area_um2,4.96093e+06
 bahia_cfar-b,excepted_endpoints,12
 bahia_cfar-b,exceptions,9
-bahia_cfar-b,hold_slack_ns,0.061236
+bahia_cfar-b,hold_slack_ns,0.073784
 bahia_cfar-b,max_delays_ns,18.333
 bahia_cfar-b,period_ns,8.333
-bahia_cfar-b,power_mw,105.428
-bahia_cfar-b,setup_slack_ns,0.421274
-bahia_cfar-b,synth_cells,147378
+bahia_cfar-b,power_mw,105.531
+bahia_cfar-b,setup_slack_ns,0.579511
+bahia_cfar-b,synth_cells,147903
 bahia_cfar-b,timed_endpoints,104888
-bahia_cfar-b,wire_length_um,5.71055e+06
+bahia_cfar-b,wire_length_um,5.69764e+06
 bahia_cfar-hs,bench_latency_cycles,470
 bahia_cfar-hs,bench_shot_cycles,520
 bahia_cfar-hs,cell_area_um2,1.94259e+06

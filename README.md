@@ -13,97 +13,73 @@ single-port 256x16 envelope table.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of release 1.0 (`make
-picture-layout`, flow/picture.tcl, byte-equal in runs route-6 and
-release-1.0), without the top-metal power grid. Each lane has its
+The picture shows the routed block of run route-7 (`make
+picture-layout`, flow/picture.tcl), without the top-metal power grid. Each lane has its
 own colour and sits next to its two residual banks: lanes 0 and 1 in the
 north row, lanes 2 and 3 in the south row. The hub (ingress, egress and
 envelope table) lies in the middle band, and the pass-through registers
-(red) at the two ends of the corridor. The clock wiring of route-6 is in
+(red) at the two ends of the corridor. The clock wiring of route-7 is in
 doc/img/clock_tree.png.
 
 ## Status
 
-The C stepping bahia_cfar-sa-c (below), a metal-only ECO of release
-1.3's compact derivative, is signed off in the working copy (run
-sa-c-1); its release, 1.4, has not been run yet.
+**No level is signed off.** Two masking defects were corrected at
+commit e620a41, in A's RTL, B's patch, the speed grade's patches and
+the model: the kept targets now take the strong count's group anchor
+(interface specification, section 6.3), and B writes 1 wherever a mask
+difference is 0 or less (section 9.1). Every design is being laid out
+again from that commit, in the working copy and not yet in a release
+run. Sign-off ends in SIGNOFF OPEN at best, because the size check is
+open for every configuration: A's synthesis has 72,684 logic cells
+against at most 49,500, 1.5 times the planned 33,000 (signoff/pending).
 
-Release 1.3 is the commit that adds runs/release-1.3.rst: the compact
-derivative bahia_cfar-sa (below), built from synthesis to GDS, views and
-pictures on a clean clone of commit d5fe65d, beside a rebuild of the
-speed grade whose final database has release 1.2's SHA-256. The compact
-derivative's final database is byte for byte sa-2's (runs/sa-2.rst).
-A's, B's and the low-power derivative's stage inputs passed their
-release 1.0 and 1.1 checksums and were not rebuilt in release 1.3.
+| Design | Run | State |
+|---|---|---|
+| A, bahia_cfar | route-7 (runs/route-7.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; own checks pass |
+| B, bahia_cfar-b | eco-b-2 (runs/eco-b-2.rst) | metal-only ECO of route-7; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; scan flush and layer XOR (0 of 11 base layers differ) pass |
+| Compact derivative, bahia_cfar-sa | sa-3 (runs/sa-3.rst) | laid out (sign-off running) |
+| Speed grade, bahia_cfar-hs | hs-5 | layout running |
+| Low-power derivative, bahia_cfar-lp | lp-4 | stopped in its second ECO round: the resizer could not build a net's tree from the incremental global route (RSZ-0074); not laid out |
+| C stepping, bahia_cfar-sa-c | \- | its ECO on sa-3 stopped after three route rounds with two Metal2 shorts against a held clock wire; not laid out |
 
-Release 1.2 is the commit that adds runs/release-1.2.rst: the speed
-grade bahia_cfar-hs at 140 MHz (below), built from synthesis to GDS,
-views and pictures on a clean clone of commit 0a7aed9, beside a rebuild
-of the low-power derivative whose final database has release 1.1's
-SHA-256. The speed grade's final database is byte for byte hs-4's
-(runs/hs-4.rst). A's and B's stage inputs passed their release 1.0
-checksums and were not rebuilt in release 1.2.
+Releases 1.0 to 1.3 (runs/release-1.0.rst to runs/release-1.3.rst) are
+of the design before the corrections and carry both defects. Their
+scripts and checks run at their release commits 384d165, 524c3ee,
+0a7aed9 and d5fe65d, and the C stepping of run sa-c-1 at a65a5ab.
 
-Release 1.1 is the commit that adds runs/release-1.1.rst: the
-low-power derivative bahia_cfar-lp (below) beside A and B of release
-1.0, which is commit bbbfc2d with runs/release-1.0.rst. The commits
-since release 1.0 change none of A's or B's stage inputs, and release
-1.1 rebuilt A's and B's final databases with release 1.0's SHA-256. The RTL is frozen
-(section 12 of the plan, doc/plan.rst), with one later change that a
-failing bench run called for. The block ships as stepping A and as
-stepping B, a metal-only ECO of A with two egress changes (interface
-specification, section 9).
-
-Every figure of A and B below comes from release-1.0: one uninterrupted
-`make release CORES=14` on a clean clone of commit 384d165 with an empty
-HOME, which rebuilt A from synthesis to GDS and B's ECO on it, built the
-views and ran, one after another, `make signoff`, `make signoff-b` and
-`signoff run --release` for A and for B (runs/release-1.0.rst). The
-commits after 384d165 change only this file, doc/ and runs/.
-
-**A: `make signoff` ends in SIGNOFF PASS** (30 checks passed; frozen,
-levels, faults and record had nothing to judge), and its own checks
-pass. Its final database is byte for byte route-6's (runs/route-6.rst).
-
-**B: `make signoff-b` ends in SIGNOFF PASS** (31 checks passed, among
-them frozen against A's database, the zero goals on added, removed,
-resized and moved cells, equivalence, DRC and LVS), and its own checks
-pass: the scan flush, and the layer XOR against A's GDS with no
-difference on any of the 11 layers below Metal1.
-
-**Release bars: `signoff run --release` ends in SIGNOFF PASS for A (31
-checks passed) and for B (32 passed).** Neither report lists a check as
-not run, so the release bars leave nothing open; what the passes leave
-out is in the notes below.
+The figures of A below are from route-7 unless the Run column names
+release-1.0. The block ships as stepping A and as stepping B, a
+metal-only ECO of A with two egress changes (interface specification,
+section 9).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot period | at most 1,024 cycles | 520 cycles | A sign-off bench, workload |
-| Shot latency, egress ready | last end-of-shot word within 1,000 cycles of the later of the last beat's transfer and the previous shot's last end-of-shot word | 470 cycles | A sign-off bench, workload |
-| Cell count | about 33,000 cells | 72,740 logic cells, 16,073 flops (`REF_CELLS` = 6) | synthesis |
-| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; A sign-off goals |
-| Utilization | 52% at floorplan | 52.0% with spares, 60.0% routed without row fill | floorplan check |
-| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.421 ns | A sign-off |
-| clk_cap setup | met at 10.0 ns | met in every mode and corner | A sign-off |
-| Hold, every mode and corner | met, +0.030 ns asked for | +0.061 ns (fast corner, a scan input) | A sign-off |
-| Recovery and removal | met, +0.030 ns asked for | removal +0.161 ns (fast, shift and capture), recovery +2.454 ns | A sign-off |
-| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | A sign-off |
-| Masker write data reserve | at least 0.6 ns | 3.255 ns | path report |
-| Masker FIFO input reserve | at least 0.6 ns | 3.278 ns | path report |
-| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.26 ns mean, skew 0.727 ns (target 0.40, not met), port spread 0.247 ns (slow); clock slew 93.6 ps at typical | clock report, A sign-off clocks |
-| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout | A sign-off |
-| Power | - | 105.4 mW, workload run, typical corner | A sign-off |
-| Static IR drop | at most 3% per rail | 0.127% (1.53 mV) VSS, 0.126% VDD | A sign-off |
-| Routing, antennas, parasitics | clean | 0 markers, 0 opens or shorts, antennas clean, every loaded net extracted | A sign-off |
-| DRC and LVS | clean, no waiver | main and density decks clean; LVS 11 of 11 (SRAMs as black boxes); the kit's extra rules not run | A and B sign-off |
-| Hand-off views | rebuilt views equal the committed ones | 6 of 6 for A and for B; every committed view byte-equal to the built one | A and B sign-off rebuilt |
-| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.47%, every cell covered | floorplan check |
-| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,328, 2,325 and 276 flops; flush passes at 25 MHz on A and B | scan flush |
-| Four-state reset | no control output unknown after reset | passes | reset-xcheck |
-| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (16 bench runs, 24 gate-level runs) | A and B sign-off |
-| Line and branch coverage | at least 90% | 98.75% and 96.78% | A sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | A sign-off |
-| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 82 nets changed, 0 of 5,521 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; new-path hold +0.106 ns; SIGNOFF PASS | B's ECO, B sign-off, XOR |
+| Shot period | at most 1,024 cycles | 520 cycles | route-7 sign-off bench, workload |
+| Shot latency, egress ready | last end-of-shot word within 1,000 cycles of the later of the last beat's transfer and the previous shot's last end-of-shot word | 770 cycles worst (`bench_max_latency_cycles`, the masking run's worst-case shots offered one per 1,024 cycles, every re-run CUT a detection); 470 cycles in the workload run | route-7 sign-off bench |
+| Cell count | about 33,000 cells; the size check allows 49,500 | 72,684 logic cells, 16,073 flops (`REF_CELLS` = 6), not met | route-7 synthesis, sign-off size (open) |
+| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; route-7 sign-off goals |
+| Utilization | 52% at floorplan | 60.0% routed without row fill | route-7 floorplan check |
+| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.587 ns | route-7 sign-off |
+| clk_cap setup | met at 10.0 ns | met in every mode and corner | route-7 sign-off |
+| Hold, every mode and corner | met, +0.030 ns asked for | +0.074 ns (fast corner) | route-7 sign-off |
+| Recovery and removal | met, +0.030 ns asked for | removal +0.160 ns (fast, shift and capture), recovery +3.690 ns | route-7 sign-off |
+| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | route-7 sign-off |
+| Masker write data reserve | at least 0.6 ns | 3.354 ns | route-7 path report |
+| Masker FIFO input reserve | at least 0.6 ns | 3.437 ns | route-7 path report |
+| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.381 ns mean, skew 0.596 ns (sign-off 0.568; target 0.40, not met), port spread 0.233 ns (slow) | route-7 clock report and sign-off |
+| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout | route-7 sign-off |
+| Power | - | 105.5 mW, workload run, typical corner | route-7 sign-off |
+| Static IR drop | at most 3% per rail | 0.164% (1.97 mV) VDD, 0.138% VSS | route-7 sign-off |
+| Routing, antennas, parasitics | clean | 0 markers, antennas clean, every loaded net extracted | route-7 sign-off |
+| DRC and LVS | clean, no waiver | main and density decks clean; LVS passes (SRAMs as black boxes); the kit's extra rules not run | route-7 sign-off |
+| Hand-off views | rebuilt views equal the committed ones | 6 of 6 | route-7 sign-off rebuilt |
+| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.47%, every cell covered | route-7 floorplan check |
+| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,328, 2,325 and 276 flops; flush passes at 25 MHz | route-7 scan flush |
+| Four-state reset | no control output unknown after reset | passes | route-7 reset-xcheck |
+| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (12 bench runs, 24 gate-level runs) | route-7 sign-off |
+| Line and branch coverage | at least 90% | 99.38% and 97.75% | route-7 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | route-7 sign-off |
+| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 230 nets changed, 0 of 5,526 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; write data bit 0 setup +1.959 ns and hold +0.306 ns or more (func); equivalence passes; SIGNOFF OPEN, size open | eco-b-2 |
 
 Notes on what the passes cover, from the sign-off run's own notes:
 
@@ -167,7 +143,7 @@ Open:
 - In the clock report, SRAM group and clock gate names overflow the name
   column, and gate names keep the netlist's escape backslashes.
 
-## Low-power derivative bahia_cfar-lp (release 1.1)
+## Low-power derivative bahia_cfar-lp (release 1.1, before the masking corrections)
 
 `bahia_cfar-lp` has the B stepping's function, A's outline, pins and
 limits, and a layout of its own with a clock network built by script
@@ -221,7 +197,7 @@ random cycles, and glitch power. The repair stage's clock slew bound
 sign-off's 150 ps typical bound; the flow does not time the typical
 corner itself.
 
-## Speed grade bahia_cfar-hs (release 1.2)
+## Speed grade bahia_cfar-hs (release 1.2, before the masking corrections)
 
 `bahia_cfar-hs` runs clk_core at 140 MHz (7.143 ns) with B's function,
 the derivative's clock network and A's outline and pins (plan, section
@@ -277,7 +253,7 @@ Open:
   the flow's global router takes a layer range for clock nets only.
   Recovery has 1.082 ns, so the release leg is not at risk.
 
-## Compact derivative bahia_cfar-sa (release 1.3)
+## Compact derivative bahia_cfar-sa (release 1.3, before the masking corrections)
 
 `bahia_cfar-sa` is the low-power derivative (B's function at 120 MHz,
 its clock network, regional reset stages and input buffers) in the
@@ -296,7 +272,7 @@ beside the speed grade's rebuild, then ran `make signoff-sa` and
 (runs/sa-2.rst) byte for byte, so sa-2's stage figures stand for the
 release.
 
-![Compact derivative, routed](doc/img/sa_layout.png)
+![Compact derivative, routed (run sa-3)](doc/img/sa_layout.png)
 
 **`make signoff-sa` ends in SIGNOFF PASS** (30 checks passed; frozen,
 levels, faults and record had nothing to judge), and its own checks
@@ -342,7 +318,7 @@ Open:
   points of the RTL-to-netlist check that rest on random cycles, and
   glitch power.
 
-## C stepping bahia_cfar-sa-c (release 1.4 in preparation)
+## C stepping bahia_cfar-sa-c (run sa-c-1, before the masking corrections)
 
 `bahia_cfar-sa-c` is a metal-only change of the compact derivative's
 released layout (release 1.3), for two defects that the specification
@@ -428,40 +404,15 @@ Open:
   flush with one chain cut, which must fail
 - the GDS stream of a small DEF with a LEF via, and of one with a via
   that no LEF defines, which must fail (`make gds-bad`)
-- A's and B's stage inputs against their release 1.0 checksums, and a
-  copy with one edited script, which must fail (`make release-inputs`,
-  `release-inputs-bad`)
 - the derivative's pin check on A's views and on a LEF with one pin
   moved, which must fail (`make lp-pin-check-bad`)
-- the check of A's and B's final databases against release 1.0's
-  SHA-256 on files of other content, which must fail
-  (`make release-databases-bad`)
-- the derivative's 123 stage inputs against their release 1.1
-  checksums, a copy with one edited script, which must fail, and the
-  check of its final database on a file of other content, which must
-  fail (`make release-lp-inputs`, `release-lp-inputs-bad`,
-  `release-lp-database-bad`)
 - the speed grade's bench on its patched tree at 7.143 ns (`make
   bench-hs`), and the check that every patch in hs/rtl fails to apply a
   second time (`hs-tree-bad`)
-- the speed grade's 148 stage inputs against their release 1.2
-  checksums, a copy with one edited script, which must fail, and the
-  check of its final database on a file of other content, which must
-  fail (`make release-hs-inputs`, `release-hs-inputs-bad`,
-  `release-hs-database-bad`)
 - the compact derivative's pin check (sides, order and the
   pass-through window) on A's views and on LEFs with a pin out of
   order, a shifted `cap_out` bit, a pin off the edge and A's die size,
   each of which must fail (`make sa-pin-check-bad`)
-- the compact derivative's 148 stage inputs against their release 1.3
-  checksums, a copy with one edited script, which must fail, and the
-  check of its final database on a file of other content, which must
-  fail (`make release-sa-inputs`, `release-sa-inputs-bad`,
-  `release-sa-database-bad`)
-- B's source stamp (every file under rtl/, tb/, model/, tests/cases/,
-  design.json and B's patches) against release 1.3's, and a copy with
-  one case file added, which must fail (`make release-b-sources`,
-  `release-b-sources-bad`)
 - the C stepping's bench, twelve runs with `+stepping=C` on its tree
   (`make bench-sa-c`), the proof that a set wins over a clear in the
   patched masker and its failing case where the clear wins (`make
@@ -472,6 +423,13 @@ Open:
 
 The derivatives' and the speed grade's flows are not in CI, which runs
 A's flow to placement.
+
+The checks of releases 1.0 to 1.3 against their stage inputs, final
+databases and B's source stamp (`make release-inputs`,
+`release-databases`, `release-lp-inputs`, `release-hs-inputs`,
+`release-sa-inputs`, `release-b-sources` and their failing cases) pass
+at the release commits 384d165, 524c3ee, 0a7aed9 and d5fe65d. The
+masking corrections changed those inputs, so CI no longer runs them.
 
 .ci/run calls it on a clean clone with an empty HOME.
 
