@@ -53,3 +53,4 @@ release-1.3,2026-12-26,d5fe65d,6_final,0.679,0.000,2.619,0.080,0,0,1796296,66.8,
 sa-c-1,2026-12-27,4eb6ae7,6_final,0.672,0.000,2.619,0.075,0,0,1796296,66.8,bahia_cfar-sa-c metal-only ECO of release 1.3's compact derivative: 73 spare cells rewired (one OR2 a lane for the strict compare; clear registers in four spare flops; 30 repeaters); 186 nets rerouted; 0 cells added or moved; XOR 0 of 11 base layers; SIGNOFF PASS (31 passed); crossings mostly on Metal3 (open); working copy; not a release run (sa-c-1.rst)
 route-7,2026-12-27,e620a41,6_final,0.587,0.000,2.076,0.074,0,0,2118724,60.0,"A with the masking corrections (group anchor of kept targets): 72684 logic cells; outline unchanged; SIGNOFF OPEN (29 passed, size open: 72684 cells against at most 49500); power 105.5 mW; skew 0.568 ns (sign-off); worst shot latency 770 cycles (masking run); own checks pass; working copy, not a release run (route-7.rst)"
 eco-b-2,2026-12-27,945885c,6_final,0.580,0.000,2.041,0.074,0,0,2118724,60.0,"B on route-7: zero clamp as 16 spare cells a lane (bit 0 OR NOR of bits 15:1) and release 1.0's overflow logic; 230 nets changed, 0 of 5526 clock nets; 0 cells added, removed, moved or resized; SIGNOFF OPEN (30 passed, size open); working copy (eco-b-2.rst)"
+sa-3,2026-12-27,e620a41,6_final,0.512,0.000,2.578,0.080,0,0,1795002,66.7,"bahia_cfar-sa with the masking corrections: 72736 logic cells; SIGNOFF OPEN (29 passed, size open); power 68.6 mW (goal 73); cell area 1795002 um2 (goal 1914210); skew 0.159 ns (sign-off); reserves 2.705 and 3.708 ns; own checks pass; stages 1 to 3 written twice (sa-3.rst); working copy (sa-3.rst)"

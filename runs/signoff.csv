@@ -61,19 +61,19 @@ bahia_cfar-lp,timed_endpoints,106469
 bahia_cfar-lp,wire_length_um,5.87289e+06
 bahia_cfar-sa,bench_latency_cycles,470
 bahia_cfar-sa,bench_shot_cycles,520
-bahia_cfar-sa,cell_area_um2,1.7963e+06
+bahia_cfar-sa,cell_area_um2,1.795e+06
 bahia_cfar-sa,core_area_um2,3.79179e+06
 bahia_cfar-sa,die_area_um2,3.89456e+06
 bahia_cfar-sa,excepted_endpoints,12
 bahia_cfar-sa,exceptions,9
-bahia_cfar-sa,hold_slack_ns,0.080117
+bahia_cfar-sa,hold_slack_ns,0.080245
 bahia_cfar-sa,max_delays_ns,18.333
 bahia_cfar-sa,period_ns,8.333
-bahia_cfar-sa,power_mw,68.5453
-bahia_cfar-sa,setup_slack_ns,0.679104
-bahia_cfar-sa,synth_cells,148229
+bahia_cfar-sa,power_mw,68.6462
+bahia_cfar-sa,setup_slack_ns,0.51153
+bahia_cfar-sa,synth_cells,147875
 bahia_cfar-sa,timed_endpoints,104774
-bahia_cfar-sa,wire_length_um,4.94113e+06
+bahia_cfar-sa,wire_length_um,4.93018e+06
 bahia_cfar-sa-c,bench_latency_cycles,470
 bahia_cfar-sa-c,bench_shot_cycles,520
 bahia_cfar-sa-c,cell_area_um2,1.7963e+06
