@@ -54,3 +54,6 @@ sa-c-1,2026-12-27,4eb6ae7,6_final,0.672,0.000,2.619,0.075,0,0,1796296,66.8,bahia
 route-7,2026-12-27,e620a41,6_final,0.587,0.000,2.076,0.074,0,0,2118724,60.0,"A with the masking corrections (group anchor of kept targets): 72684 logic cells; outline unchanged; SIGNOFF OPEN (29 passed, size open: 72684 cells against at most 49500); power 105.5 mW; skew 0.568 ns (sign-off); worst shot latency 770 cycles (masking run); own checks pass; working copy, not a release run (route-7.rst)"
 eco-b-2,2026-12-27,945885c,6_final,0.580,0.000,2.041,0.074,0,0,2118724,60.0,"B on route-7: zero clamp as 16 spare cells a lane (bit 0 OR NOR of bits 15:1) and release 1.0's overflow logic; 230 nets changed, 0 of 5526 clock nets; 0 cells added, removed, moved or resized; SIGNOFF OPEN (30 passed, size open); working copy (eco-b-2.rst)"
 sa-3,2026-12-27,e620a41,6_final,0.512,0.000,2.578,0.080,0,0,1795002,66.7,"bahia_cfar-sa with the masking corrections: 72736 logic cells; SIGNOFF OPEN (29 passed, size open); power 68.6 mW (goal 73); cell area 1795002 um2 (goal 1914210); skew 0.159 ns (sign-off); reserves 2.705 and 3.708 ns; own checks pass; stages 1 to 3 written twice (sa-3.rst); working copy (sa-3.rst)"
+lp-4,2026-12-27,e620a41,5_4_eco1,0.740,0.000,2.382,0.080,0,,,,bahia_cfar-lp with the masking corrections: the second ECO round stopped with RSZ-0074 (no tree from the incremental global route for a fanout buffer's net) in lp/eco.tcl; not laid out (lp-4.rst)
+sa-c-2,2026-12-27,945885c,c_2_route,,,,,,2,,,bahia_cfar-sa-c ECO on sa-3: rewiring and checks pass (76 spare cells); local route pass clean; crossing pass stopped after three rounds with 2 Metal2 shorts against the held clock net clk_core_lane2_leaf_2044_net and 1 antenna net; not laid out (sa-c-2.rst)
+hs-5,2026-12-27,e620a41,6_final,0.361,0.000,2.287,0.070,0,0,,,"bahia_cfar-hs with the masking corrections at 7.143 ns: 72534 logic cells; SIGNOFF FAIL on the clock skew goal (0.414 ns, at most 0.40; a late gated subtree of the hub) with size open; setup +0.361 ns; power 85.6 mW; own checks pass; working copy (hs-5.rst)"

@@ -31,19 +31,19 @@ bahia_cfar-b,timed_endpoints,104888
 bahia_cfar-b,wire_length_um,5.69764e+06
 bahia_cfar-hs,bench_latency_cycles,470
 bahia_cfar-hs,bench_shot_cycles,520
-bahia_cfar-hs,cell_area_um2,1.94259e+06
+bahia_cfar-hs,cell_area_um2,1.94468e+06
 bahia_cfar-hs,core_area_um2,4.84551e+06
 bahia_cfar-hs,die_area_um2,4.96093e+06
 bahia_cfar-hs,excepted_endpoints,12
 bahia_cfar-hs,exceptions,9
-bahia_cfar-hs,hold_slack_ns,0.077102
+bahia_cfar-hs,hold_slack_ns,0.070082
 bahia_cfar-hs,max_delays_ns,17.143
 bahia_cfar-hs,period_ns,7.143
-bahia_cfar-hs,power_mw,85.0197
-bahia_cfar-hs,setup_slack_ns,0.27372
-bahia_cfar-hs,synth_cells,148071
-bahia_cfar-hs,timed_endpoints,109946
-bahia_cfar-hs,wire_length_um,5.9254e+06
+bahia_cfar-hs,power_mw,85.552
+bahia_cfar-hs,setup_slack_ns,0.360695
+bahia_cfar-hs,synth_cells,147987
+bahia_cfar-hs,timed_endpoints,109997
+bahia_cfar-hs,wire_length_um,5.94477e+06
 bahia_cfar-lp,bench_latency_cycles,470
 bahia_cfar-lp,bench_shot_cycles,520
 bahia_cfar-lp,cell_area_um2,1.91421e+06

@@ -38,9 +38,9 @@ against at most 49,500, 1.5 times the planned 33,000 (signoff/pending).
 | A, bahia_cfar | route-7 (runs/route-7.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; own checks pass |
 | B, bahia_cfar-b | eco-b-2 (runs/eco-b-2.rst) | metal-only ECO of route-7; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; scan flush and layer XOR (0 of 11 base layers differ) pass |
 | Compact derivative, bahia_cfar-sa | sa-3 (runs/sa-3.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open; setup +0.512 ns, power 68.6 mW, cell area 1,795,002 um2; own checks pass |
-| Speed grade, bahia_cfar-hs | hs-5 | layout running |
-| Low-power derivative, bahia_cfar-lp | lp-4 | stopped in its second ECO round: the resizer could not build a net's tree from the incremental global route (RSZ-0074); not laid out |
-| C stepping, bahia_cfar-sa-c | \- | its ECO on sa-3 stopped after three route rounds with two Metal2 shorts against a held clock wire; not laid out |
+| Speed grade, bahia_cfar-hs | hs-5 (runs/hs-5.rst) | laid out; `make signoff-hs` SIGNOFF FAIL: the clock skew goal fails (0.414 ns, at most 0.40) because one gated subtree of the hub arrives up to 0.30 ns late, and size is open; setup +0.361 ns at 7.143 ns, power 85.6 mW; own checks pass |
+| Low-power derivative, bahia_cfar-lp | lp-4 (runs/lp-4.rst) | stopped in its second ECO round: the resizer could not build a net's tree from the incremental global route (RSZ-0074); not laid out |
+| C stepping, bahia_cfar-sa-c | sa-c-2 (runs/sa-c-2.rst) | its ECO on sa-3 stopped after three route rounds with two Metal2 shorts against a held clock wire; not laid out |
 
 Releases 1.0 to 1.3 (runs/release-1.0.rst to runs/release-1.3.rst) are
 of the design before the corrections and carry both defects. Their
