@@ -126,10 +126,12 @@ release-1.0:
 
 Open:
 
-- The clk_core skew target of 0.40 ns is not met (best routed figure
-  0.675 ns, route-5; 0.727 ns in release-1.0), and the hold buffer count
-  is higher than route-3's (1,292 in the ECO against 661); what limits
-  both is in runs/route-6.rst.
+- The size check: 72,684 logic cells against at most 49,500 at every
+  legal `REF_CELLS` value (signoff/pending, plan section 10).
+- The clk_core skew target of 0.40 ns is not met (0.568 ns in route-7's
+  sign-off; 0.727 ns in release-1.0), and the hold buffer count
+  is higher than route-3's (1,306 in route-7's ECO against 661); what
+  limits both is in runs/route-6.rst.
 - Synthesis merges the hub's and the four lanes' reset synchronizer
   stages into one register (runs/sizing.rst), so one register drives
   about 15,000 reset pins where the plan (section 5) has one stage per
