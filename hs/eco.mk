@@ -24,3 +24,8 @@ export HS_ECO_ELEMENT_CELLS      = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg1
 export HS_ECO_LEAF_CELLS         = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export HS_ECO_BALANCE_BAND       = 0.07
 export HS_ECO_BALANCE_ROUNDS     = 4
+
+# A clock gate farther than this (um, Manhattan) from the tree cell it
+# drives is moved onto that cell. In hs-5's final database 925 of the
+# 926 gates lay within 32 um of theirs, and the last 195 um away.
+export HS_ECO_GATE_DISTANCE      = 60

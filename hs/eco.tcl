@@ -41,6 +41,49 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A cell that the repairs resized can overlap its locked neighbour and
+# leaves its pins off its wires, so it is legalized and routed again
+# like a new one
+set resized 0
+proc release_resized_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] eq [[$inst getMaster] getName]} continue
+    if {![dict exists $::cells $name]} continue
+    $inst setPlacementStatus PLACED
+    dict unset ::cells $name
+    incr ::resized
+  }
+}
+
+# Clock gates far from the tree cell they drive
+#
+# The weak gate then drives the distance itself, and the cell behind it
+# sees a slow edge (hs-5: _260207__clone_453, 195 um from its element,
+# whose registers arrived 0.30 ns after the clock's mean). Such a gate
+# is moved onto that cell, legalized beside it, and its clock nets lose
+# their wires, since they are not signal nets.
+set moved_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![balance_is_gate $inst]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set load [$iterm getInst] ; break }
+  }
+  if {$load eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  set distance [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+  if {$distance <= $::env(HS_ECO_GATE_DISTANCE)} continue
+  $inst setPlacementStatus PLACED
+  $inst setLocation $load_x $load_y
+  dict unset cells [$inst getName]
+  lappend moved_gates $inst
+  puts [format "eco: clock gate %s moved %.1f um onto %s" [$inst getName] $distance [$load getName]]
+}
+
 # The tree below the trunk sized again on this extraction (hs/balance.tcl),
 # before the repairs, which then see the clock arrivals it leaves
 lassign [balance_tree [dict create distribution $::env(HS_ECO_DISTRIBUTION_CELLS) \
@@ -51,6 +94,16 @@ lassign [balance_tree [dict create distribution $::env(HS_ECO_DISTRIBUTION_CELLS
 # from the limits, for the nets and cells that the repairs add after
 # extraction, and setup keeps the derivative's margin.
 repair_design -cap_margin 5 -slew_margin 5 -verbose
+
+# The setup repair builds its wire trees from the global routes of the
+# nets that repair_design changed, and can stop on a new buffer's net
+# routed to only part of its pins (RSZ-0074, lp-4). Those cells are
+# legalized and their nets routed globally first.
+release_resized_cells
+detailed_placement
+global_route -end_incremental
+global_route -start_incremental
+
 repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) -setup_margin $::env(HS_ECO_SETUP_MARGIN) -verbose
 
 # Hold in func mode, then shift paths under the shift constraints. The
@@ -89,22 +142,20 @@ foreach sdc_file {hs/constraints/shift.sdc hs/constraints/capture.sdc hs/constra
 }
 puts "eco: $delay_cells delay cells at hold and removal endpoints"
 
-# A cell that the repairs resized can overlap its locked neighbour and
-# leaves its pins off its wires, so it is legalized and routed again
-# like a new one
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus PLACED
-  dict unset cells $name
-  incr resized
-}
+release_resized_cells
 puts "eco: $resized cells resized"
 
 detailed_placement
 unlock_cells $cells
 set nets [destroy_new_cell_wires $cells]
+foreach inst $moved_gates {
+  foreach pin {CLK GCLK} {
+    set net [[$inst findITerm $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr nets
+  }
+}
 global_route -end_incremental
 puts "eco: $nets nets routed again"
 
@@ -126,7 +177,7 @@ lassign [antenna_rounds $markers $report_dir/${eco_output}_drc.rpt $report_dir/$
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
-set stage_notes [list "clock cells resized for balance" $balanced \
+set stage_notes [list "clock gates moved" [llength $moved_gates] "clock cells resized for balance" $balanced \
   "clk_core leaf spread after balance (ns)" [format %.3f $balance_spread] "router markers" $markers "antenna nets" $antennas \
   "antenna rounds" $rounds "nets routed again" $nets "cells resized" $resized]
 finish_stage $eco_output

@@ -20,3 +20,7 @@ export HS_FIX_MACRO_CAP  = 0.060
 # own extraction, which read hs-2's envelope_table A_DIN[6] at 0.603 ns
 # (limit 0.595 ns at the slow corner)
 export HS_FIX_MACRO_SLEW = 0.50
+
+# Setup is repaired to the ECO rounds' margin on the third round's
+# extraction, for the 0.15 ns that sign-off must see at 7.143 ns
+export HS_FIX_SETUP_MARGIN = 0.25

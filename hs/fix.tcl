@@ -4,8 +4,8 @@
 
 # A scripted ECO after the three ECO rounds, on the extraction of the
 # third (5_4_eco3); its result is the ECO's output (5_4_eco). It
-# repairs the two kinds of miss that lp-3's sign-off found after the
-# rounds:
+# repairs the misses below, which sign-off or the extraction found after
+# the rounds:
 # - Clock slew at the registers: sign-off bounds it at 150 ps at the
 #   typical corner. The balance had left 22 register clock pins slower
 #   than that (worst 232 ps typical, 375 ps slow),
@@ -31,6 +31,8 @@
 #   driven by a size-1 pin register). The driver of a macro input whose
 #   slew exceeds HS_FIX_MACRO_SLEW (ns, slow corner, on this stage's
 #   extraction) is made one size stronger until it does not.
+# - Setup below HS_FIX_SETUP_MARGIN on the third round's extraction,
+#   repaired by sizing alone.
 
 source flow/stage.tcl
 source flow/reroute.tcl
@@ -214,6 +216,30 @@ foreach inst [$block getInsts] {
 puts "fix: [dict size $input_drivers] drivers of macro inputs made stronger"
 
 # --------------------------------------------------------------
+# Setup on this extraction
+# --------------------------------------------------------------
+
+# A round's own estimate can miss what its extraction shows (hs-6: a
+# clock gate enable at -0.559 ns on the third round's extraction, where
+# the round had read +0.310 ns after its repair). Cells on such paths are
+# only made stronger here, so that no net is added, and each resized
+# cell is legalized and routed again.
+set sized_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set sized_masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence sizeup -setup_margin $::env(HS_FIX_SETUP_MARGIN) -verbose
+set setup_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $sized_masters $name] || [dict get $sized_masters $name] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  dict unset cells $name
+  incr setup_resized
+}
+puts "fix: $setup_resized cells resized for setup"
+
+# --------------------------------------------------------------
 # Hold after the stronger tree cells
 # --------------------------------------------------------------
 
@@ -248,6 +274,7 @@ check_placement -verbose
 set stage_notes [list "registers held in reset joined" [llength $held] \
   "leaves made stronger for clock slew" [dict size $stronger] \
   "macro outputs buffered" $macro_buffers "macro input drivers made stronger" [dict size $input_drivers] \
+  "cells resized for setup" $setup_resized \
   "nets routed again" $nets \
   "router markers" $markers "antenna nets" $antennas "antenna rounds" $rounds]
 finish_stage 5_4_eco

@@ -41,6 +41,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A cell that the repairs resized can overlap its locked neighbour and
+# leaves its pins off its wires, so it is legalized and routed again
+# like a new one
+set resized 0
+proc release_resized_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] eq [[$inst getMaster] getName]} continue
+    if {![dict exists $::cells $name]} continue
+    $inst setPlacementStatus PLACED
+    dict unset ::cells $name
+    incr ::resized
+  }
+}
+
 # The tree below the trunk sized again on this extraction (lp/balance.tcl),
 # before the repairs, which then see the clock arrivals it leaves
 lassign [balance_tree [dict create distribution $::env(LP_ECO_DISTRIBUTION_CELLS) \
@@ -51,6 +66,16 @@ lassign [balance_tree [dict create distribution $::env(LP_ECO_DISTRIBUTION_CELLS
 # from the limits, for the nets and cells that the repairs add after
 # extraction, and setup keeps the derivative's margin.
 repair_design -cap_margin 5 -slew_margin 5 -verbose
+
+# The setup repair builds its wire trees from the global routes of the
+# nets that repair_design changed, and stopped on a new fanout buffer's
+# net routed to one of its five pins (RSZ-0074). Those cells are
+# legalized and their nets routed globally first.
+release_resized_cells
+detailed_placement
+global_route -end_incremental
+global_route -start_incremental
+
 repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) -setup_margin $::env(LP_ECO_SETUP_MARGIN) -verbose
 
 # Hold in func mode, then shift paths under the shift constraints. The
@@ -89,17 +114,7 @@ foreach sdc_file {constraints/shift.sdc constraints/capture.sdc constraints/func
 }
 puts "eco: $delay_cells delay cells at hold and removal endpoints"
 
-# A cell that the repairs resized can overlap its locked neighbour and
-# leaves its pins off its wires, so it is legalized and routed again
-# like a new one
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus PLACED
-  dict unset cells $name
-  incr resized
-}
+release_resized_cells
 puts "eco: $resized cells resized"
 
 detailed_placement

@@ -341,9 +341,12 @@ proc cell_unused {inst ties} {
   return 1
 }
 
-# Clock wires are never moved, so a spare pin lying mostly under a
-# clock wire on the lowest routing layer has no way in. Those wires,
-# grown by the layer's spacing, are kept in 20 um buckets.
+# Clock wires are never moved, so a spare pin that a clock wire on the
+# lowest routing layer crosses can be reached only beside it. In sa-c-2
+# the router reached such a pin (a NOR2 output, less than half of it under the
+# wire) through the wire, and two shorts stayed, so no part of a used
+# pin may lie under one. Those wires, grown by the layer's spacing, are
+# kept in 20 um buckets.
 set access_layer [[$block getTech] findLayer $::env(MIN_ROUTING_LAYER)]
 set grow   [$access_layer getSpacing]
 set bucket [expr {20 * $dbu}]
@@ -380,14 +383,13 @@ foreach net [$block getNets] {
 
 proc pin_under_clock {iterm} {
   set box [$iterm getBBox]
-  set area [expr {[$box dx] * [$box dy]}]
   set key "[expr {([$box xMin] + [$box xMax]) / 2 / $::bucket}] [expr {([$box yMin] + [$box yMax]) / 2 / $::bucket}]"
   if {![dict exists $::clock_boxes $key]} { return 0 }
   foreach clock_box [dict get $::clock_boxes $key] {
     lassign $clock_box x1 y1 x2 y2
     set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
     set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
-    if {$dx > 0 && $dy > 0 && 2 * $dx * $dy >= $area} { return 1 }
+    if {$dx > 0 && $dy > 0} { return 1 }
   }
   return 0
 }
