@@ -228,7 +228,7 @@ release 1.1's.
                                                                                                                  A's views (CI); pin-to-cell
                                                                                                                  gap 14.32 um at placement
                                                                                                                  (lp-2).
-   D4    Serious   Editing the shared flow scripts changes A and   The derivative's own scripts and settings in  ``make release-inputs`` in CI
+   D4    Serious   Editing the shared flow scripts changes A and   The derivative's own scripts and settings in  ``make release-inputs``
                    B, whose databases would no longer repeat       lp/, read from lp/lp.mk into build/lp; the    (122 inputs), with its failing
                    release 1.0's checksums                         checksums of A's and B's 122 stage inputs     case; A's final database
                                                                    in signoff/release-1.0-inputs.sha256          rebuilt in lp-1 equals release
@@ -236,7 +236,8 @@ release 1.1's.
                                                                                                                  release-databases`` compares
                                                                                                                  A's and B's final databases
                                                                                                                  with release 1.0's, its
-                                                                                                                 failing case in CI.
+                                                                                                                 failing case, passing at the
+                                                                                                                 release commit 384d165.
    D5    Minor     A shorter insertion moves the registers         The chip balances its tree against the        views/lp of lp-3 and the
                    against a chip tree balanced for A's 3.103 ns   derivative's own views, whose clock-tree      derivative's section of the
                    (slow) and 1.389 ns (fast)                      arcs the integration notes give beside A's    integration notes, with both
@@ -280,13 +281,15 @@ so the hs-4 figures below are also the release's.
                                                                    the registers, left out of every balance      +1.359 ns, write setup +4.565
                                                                    step (hs/cts.tcl, hs/balance.tcl)             ns, write hold +0.080 ns; no
                                                                                                                  SRAM output buffered.
-   H4    Serious   Nothing guarded the derivative's rebuild, and   Checksum lists of the derivative's 123 stage  ``make release-lp-inputs`` in
-                   the speed grade must change what it reads       inputs and of its final database; the speed   CI with its failing case;
+   H4    Serious   Nothing guarded the derivative's rebuild, and   Checksum lists of the derivative's 123 stage  ``make release-lp-inputs``
+                   the speed grade must change what it reads       inputs and of its final database; the speed   with its failing case;
                                                                    grade's own copies of every file it changes,  ``release-lp-database`` and
                                                                    its SDC included (hs/)                        its failing case; the
                                                                                                                  derivative's database was
                                                                                                                  rebuilt in release 1.2 with
-                                                                                                                 release 1.1's SHA-256.
+                                                                                                                 release 1.1's SHA-256; all
+                                                                                                                 pass at the release commit
+                                                                                                                 524c3ee.
    ====  ========  ==============================================  ============================================  ==============================
 
 
@@ -360,8 +363,8 @@ failing case, the fix and the run or test that shows it (runs/sa-c-1.rst).
                    to 90%
    C5    Serious   C cases and model files under tests/cases or    The C cases, expected words and model rules   ``make release-b-sources`` and
                    model would change B's source stamp, restart    live in sa_c/ and are copied into the C       its failing case with an added
-                   every derivative's synthesis and escape the     tree by make; CI checks B's source stamp      file, in CI
-                   release lists, which hold only committed files  against release 1.3's
+                   every derivative's synthesis and escape the     tree by make; a check holds B's source        file, which pass at d5fe65d
+                   release lists, which hold only committed files  stamp against release 1.3's
    ====  ========  ==============================================  ============================================  ==============================
 
 Results on sa-c-1 (runs/sa-c-1.rst), a working-copy run of commit

@@ -13,11 +13,14 @@ Bahia-CFAR integration notes
 holds the four detector lanes, nine SRAM macros and the 137-bit capture
 pass-through, runs on two asynchronous clocks (``clk_core`` at 120 MHz
 and ``clk_cap`` at 100 MHz) and has one supply pair. Its ports and modes
-are those of the interface specification. Every figure here comes from
-the final database of release 1.0 or from its sign-off runs, which ended
-in SIGNOFF PASS (runs/release-1.0.rst), and describes the A stepping
-unless it names B. That database equals the one of run route-6 byte for
-byte.
+are those of the interface specification. Every figure here describes
+the A stepping unless it names B, and comes from the final database and
+sign-off of run route-7 (runs/route-7.rst) for A and of run eco-b-2
+(runs/eco-b-2.rst), the metal-only ECO of route-7, for B. Both runs come
+from the working copy, not from a clean clone, so neither is a release.
+Their sign-off ends in SIGNOFF OPEN with only the size check open
+(72,684 logic cells for A and 72,752 for B, against at most 49,500),
+and every other check that applies passes.
 
 2. Outline
 ==========
@@ -25,7 +28,7 @@ byte.
 The outline, frozen with the RTL (the block specification and plan,
 section 12), is given below with its origin at the lower left corner.
 
-.. table:: Outline, release 1.0
+.. table:: Outline
 
    ==================  ===============================================================
    Figure              Value
@@ -80,18 +83,18 @@ of a port register's arrival from the mean.
    ========  =======  ===============  ==============  =============  ====================
    Clock     Corner   Mean, sign-off   Range, report   Skew, report   Port skew, sign-off
    ========  =======  ===============  ==============  =============  ====================
-   clk_core  slow     3.103            2.857 to 3.584  0.727          0.235
-   clk_core  typical  2.002            \-              \-             0.145
-   clk_core  fast     1.389            1.156 to 1.458  0.302          0.098
-   clk_cap   slow     1.317            1.208 to 1.449  0.241          0.167
-   clk_cap   typical  0.858            \-              \-             0.110
-   clk_cap   fast     0.603            0.499 to 0.618  0.119          0.078
+   clk_core  slow     3.220            3.046 to 3.642  0.596          0.222
+   clk_core  typical  2.075            \-              \-             0.137
+   clk_core  fast     1.439            1.177 to 1.482  0.305          0.091
+   clk_cap   slow     1.298            1.195 to 1.429  0.234          0.160
+   clk_cap   typical  0.845            \-              \-             0.105
+   clk_cap   fast     0.595            0.495 to 0.611  0.116          0.073
    ========  =======  ===============  ==============  =============  ====================
 
 The port skew above is in func mode, where the specification's limit is
 0.5 ns. With the scan port registers counted in shift and capture mode it
-is 0.306 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
-at most 93.6 ps at the typical corner. The Liberty views carry each tree
+is 0.253 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
+at most 80.6 ps at the typical corner. The Liberty views carry each tree
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock
 pin, so the chip's tree can balance the block against the chip's registers.
 
@@ -132,7 +135,7 @@ each clock, and loads of 20 fF on the egress and pass-through outputs and
 10 fF on the others. At the slow corner the data inputs present 3 to
 8 fF, except most ``cap_in_data`` and ``cap_in_side`` bits, which run on
 block wire to buffers in the corridor and present up to 0.22 pF. The
-clock pins present 0.127 pF (clk_core) and 0.108 pF (clk_cap).
+clock pins present 0.1294 pF (clk_core) and 0.1005 pF (clk_cap).
 
 6. Resets
 =========
@@ -179,12 +182,12 @@ and the TopMetal1 strap ends on the north and south edges. The IR figures
 assume every TopMetal2 strap fed, so the chip joins each one at the west
 or east edge with a TopMetal2 strap of its own.
 
-Static IR drop is 0.127% (1.53 mV) on VSS and 0.126% (1.51 mV) on VDD
-(A's sign-off), against the specification's limit of 3% per rail. The
-analysis held every TopMetal2 pin shape at the ideal supply and drew the
-105.4 mW of the bench's workload run at the typical corner, with glitch
-power left out, so both figures are estimates. Dynamic drop was not
-analysed.
+Static IR drop is 0.138% (1.65 mV) on VSS and 0.164% (1.97 mV) on VDD,
+against the specification's limit of 3% per rail, and B's sign-off finds
+the same. The analysis held every TopMetal2 pin shape at the ideal
+supply and drew the 105.5 mW of the bench's workload run at the typical
+corner, with glitch power left out, so both figures are estimates.
+Dynamic drop was not analysed.
 
 8. Routing over the block
 =========================
@@ -193,8 +196,10 @@ The abstract obstructs every layer from Metal1 to TopMetal2 over the
 whole outline, and TopMetal2 is the kit's top routing layer. The chip
 therefore routes no signal and no supply across the block, where the
 block's own grid takes both top metals at a 37.8 um strap pitch. The
-block's GDS carries its own density fill for Activ, GatPoly, Metal1 to
-Metal5 and both top metals, so the chip's fill leaves the outline free.
+block's GDS carries its own density fill for Activ, Metal1 to Metal5
+and both top metals, so the chip's fill leaves the outline free.
+The fill places no GatPoly shapes in route-7, where the cells give
+GatPoly 19.4 to 27.8% in every window, and the density deck passes.
 
 9. Views and corners
 ====================
@@ -224,18 +229,18 @@ at the chip level uses the netlist and SPEF with the mode's SDC.
 ``make views`` reads each SDC back in a fresh session and fails when one
 of 20 sampled port slacks departs from the project's constraints.
 Sign-off compares the committed views with those of the build folder
-(6 of 6 equal for A and for B in release 1.0). No typical-corner view
-is written.
+(6 of 6 equal for A in route-7 and for B in eco-b-2). No typical-corner
+view is written.
 
 The large views stay in the build folder with the SHA-256 of the GDS and
-of the final database. Those of release 1.0 are:
+of the final database. Those of route-7 (A) and eco-b-2 (B) are:
 
 .. code-block:: text
 
-   A bahia_cfar.gds (6_final.gds)  7f5f533256c951f2061a947fd6864b6d8a9ecf1dc1d8645a853adc87198eee67
-   A 6_final.odb                   0eb14972e408fafcc4f84725d2b4654744ae4f57f15b7a8341c84dc6563dd898
-   B bahia_cfar.gds (6_final.gds)  afdd35d855fa09f6145cbca5e717e0b5ddd80fd8fabb8a3641addf748207cdda
-   B 6_final.odb                   ca7b96a81db6afee9bfd688cff1dad9c7de1ffad0196a83081a51408e64fa1b8
+   A bahia_cfar.gds (6_final.gds)  3db0c1079b7f7203f7a7b6732b18e318686ad85d93e6a34219413ec551046732
+   A 6_final.odb                   4837c5faaa8edfc62df1a6fca15ce4e7b0ed376b917f3ef10f6f56f8e09a136d
+   B bahia_cfar.gds (6_final.gds)  abed724ad2eb39995c82aaf0593b0690d0b381334fa3d4e6ed52703ead6fe676
+   B 6_final.odb                   07eda52a68b31de84afb2eda7d196fa40bfa227967f37ab2f2fcf5e322b6c0e6
 
 10. Steppings
 =============
@@ -246,11 +251,20 @@ Metal1 of A, and its sign-off configuration checks each against the A
 database. B changes two egress behaviours (the interface specification,
 section 9). Bit 15 of each end-of-shot word carries the channel's
 overflow bit instead of 0, and a mask write whose sidelobe is not below
-the residual writes 1 instead of 0. B's views are in views/b: its LEF and
-SDC equal A's (B's SDC keeps A's port reference registers, since B keeps
-A's clock tree), and its Liberty differs from A's in 6 slow-corner and 4
-fast-corner constraint values of pass-through inputs, by up to 5.9 ps,
-because B's route moved two pass-through nets that lay over spare pins.
+the residual writes 1 instead of 0.
+
+B's views are in views/b. Their LEF and SDC equal A's (B's SDC keeps A's
+port reference registers, since B keeps A's clock tree). B's Liberty
+keeps A's pin capacitances, output transitions and area, and differs
+from A's in 2,354 of the 6,312 values at the slow corner and in 1,735 at
+the fast corner. Most of these differ by 0.1 ps or less. The larger ones
+lie on 45 pins (``m_axis_*``, ``scan_out[6:2]``, ``scan_in[0]``,
+``scan_in[6]``, ``cap_in_data[95]``, ``cap_in_data[101]`` and
+``cap_in_side[2]``) and stay below 2 ps, except the setup and hold
+constraints of ``cap_in_data[95]``, which differ by up to 6.6 ps at the
+slow corner and 3.0 ps at the fast one. The corridor net of that bit
+keeps A's wires, but coupling to the ECO's wires beside it leaves it
+with 5 fF less extracted capacitance than in A.
 
 11. Spare cells
 ===============
@@ -259,64 +273,89 @@ Spare groups stand on a 100 um grid, so every placed cell lies within
 100 um of one. Each holds a scan flop (sg13g2_sdfrbpq_1) on clk_core, the
 core reset and a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21, MUX2
 and inverter with inputs tied low. The block has 496 groups, 3.47% of the
-cell area. B wires two groups per lane (b_1_spares.rpt of B's ECO): in
-each lane one whole group for the overflow bit and the OR2 of another
-for the clamp. After B, 488 groups are untouched and the 4 clamp groups
-keep every cell but their OR2.
+cell area.
+
+In each lane B takes one whole group for the overflow bit and 16 single
+cells for the zero clamp, which ORs A's write data bit 0 with the NOR of
+its bits 15 to 1 (b_1_spares.rpt of B's ECO). Each clamp cell is the
+nearest unused one whose pins no clock wire covers by half or more, so a lane's
+clamp draws on five or six groups, 7.6 to 135.8 um from its write data
+bit 0 register. After B, 471 groups are untouched and the 21 clamp
+groups keep every cell the clamp does not use. The spare cells left
+after B are listed below.
+
+.. table:: Spare cells left after B
+
+   ==================  ==============
+   Cell                Unused of 496
+   ==================  ==============
+   sg13g2_sdfrbpq_1    492
+   sg13g2_nand2_1      476
+   sg13g2_nor2_1       474
+   sg13g2_and2_1       488
+   sg13g2_or2_1        488
+   sg13g2_a21oi_1      474
+   sg13g2_mux2_1       492
+   sg13g2_inv_1        488
+   ==================  ==============
 
 12. Low-power derivative
 ========================
 
 ``bahia_cfar-lp`` takes A's slot: the same die, signal pins, pin order,
 port budgets and modes, with the B stepping's function. Its layout is
-its own, and so are its views (views/lp, run lp-3: runs/lp-3.rst).
-It is released as 1.1 (runs/release-1.1.rst), whose clean-clone run
-built the same final database and views as lp-3, byte for byte, so the
-figures of lp-3 below are release 1.1's.
+its own, and so are its views (views/lp). The derivative's figures below
+come from the final database and sign-off of run lp-5 (runs/lp-5.rst).
+The run comes from the working copy, not from a clean clone, so it is
+not a release. Its sign-off ends in SIGNOFF OPEN with only the size
+check open (72,736 logic cells against at most 49,500), and every other
+check that applies passes.
+
 The chip balances its clock tree against these views, not A's, since
-the derivative's registers clock about 1 ns earlier. The clock-tree arcs of the two views at the clock pins are
-given below, rise and fall.
+the derivative's registers clock about 1 ns earlier. The clock-tree
+arcs of the two views at the clock pins are given below, rise and fall.
 
 .. table:: Clock-tree arcs of the Liberty views (ns)
 
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   A min_clock_tree_path   A max_clock_tree_path   lp min_clock_tree_path  lp max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     2.612, 2.615            3.304, 3.411            1.932, 1.838            2.223, 2.128
-   clk_core  fast     1.188, 1.174            1.505, 1.551            0.835, 0.802            0.944, 0.923
-   clk_cap   slow     1.048, 1.093            1.278, 1.321            1.592, 1.522            1.667, 1.607
-   clk_cap   fast     0.498, 0.519            0.624, 0.645            0.679, 0.657            0.711, 0.703
+   clk_core  slow     2.791, 2.741            3.359, 3.479            1.961, 1.867            2.164, 2.073
+   clk_core  fast     1.210, 1.197            1.531, 1.580            0.826, 0.814            0.950, 0.928
+   clk_cap   slow     1.045, 1.091            1.269, 1.311            1.505, 1.439            1.611, 1.565
+   clk_cap   fast     0.497, 0.518            0.619, 0.641            0.648, 0.628            0.698, 0.690
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of lp-3 gives a clk_core mean insertion of 2.174 ns
-(slow) and 0.852 ns (fast), with a skew of 0.305 and 0.104 ns and a
-port register spread of 0.183 and 0.035 ns. Each clock pin drives one
+The clock report of lp-5 gives a clk_core mean insertion of 2.185 ns
+(slow) and 0.852 ns (fast), with a skew of 0.213 and 0.118 ns and a
+port register spread of 0.069 and 0.042 ns. Each clock pin drives one
 sg13g2_buf_8 beside it, and the clock pins present 9.3 fF (clk_core)
-and 9.1 fF (clk_cap) at the slow corner. The data, reset and test
-inputs present at most 5.3 fF, each driving one sg13g2_buf_1 at its
-pin.
+and 9.2 fF (clk_cap) at the slow corner. The data, reset and test
+inputs present at most 5.5 fF. Each data, reset and scan input drives
+one sg13g2_buf_1 at its pin, and ``scan_en`` and ``test_mode`` drive
+one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 72.9 mW in lp-3,
-against A's 105.4 mW. The split by group follows.
+Power in the workload run at the typical corner is 72.7 mW, against
+A's 105.5 mW. The split by group follows.
 
 .. table:: Power by group, workload run, typical corner (mW)
 
-   ===========================  ======  ======  ======
-   Group                        A       lp-1    lp-3
-   ===========================  ======  ======  ======
-   Clock buffers, all levels     50.78   17.08   17.86
-   Clock gates                    1.05    2.00    2.24
-   Registers                     34.96   34.86   35.05
-   SRAMs                          6.79    6.79    6.79
-   Hold buffers                   1.07    0.78    0.50
-   Data logic                    10.76   10.21   10.50
-   Total                        105.43   71.71   72.95
-   ===========================  ======  ======  ======
+   ===========================  ======  ======
+   Group                        A       lp-5
+   ===========================  ======  ======
+   Clock buffers, all levels     50.89   17.87
+   Clock gates                    1.04    2.14
+   Registers                     35.01   35.02
+   SRAMs                          6.79    6.79
+   Hold buffers                   1.04    0.47
+   Data logic                    10.74   10.41
+   Total                        105.51   72.69
+   ===========================  ======  ======
 
 What differs from A and B at the boundary: the clock-tree arcs and
 the input capacitances above and the port slacks of the views. The
-pins, supply pins among them, equal A's LEF in lp-3 (401 pins; lp-1's
-north-south supply pins lay 13.44 um west of A's).
+pins, supply pins among them, equal A's LEF (401 pins, as the pin check
+of lp-5's sign-off finds).
 The function is B's, so the end-of-shot word's bit 15 and the mask
 clamp behave as section 10 gives for B.
 
@@ -326,9 +365,11 @@ clamp behave as section 10 gives for B.
 ``bahia_cfar-hs`` takes A's slot: the same die, signal and supply pins,
 pin order and modes as A and the derivative, with the B stepping's
 function and clk_core at 140 MHz (7.143 ns). Its layout and views are
-its own (views/hs). They come from release 1.2 (runs/release-1.2.rst),
-whose final database is byte for byte that of run hs-4
-(runs/hs-4.rst), so the figures below hold for both.
+its own (views/hs). The speed grade's figures below come from the final
+database and sign-off of run hs-7 (runs/hs-7.rst). The run comes from the working copy,
+not from a clean clone, so it is not a release. Its sign-off ends in
+SIGNOFF OPEN with only the size check open (72,533 logic cells against
+at most 49,500), and every other check that applies passes.
 
 The port budgets keep their values in nanoseconds, so the neighbours
 meet the same delays as at 120 MHz and the block keeps less inside.
@@ -347,52 +388,56 @@ The chip balances its clock tree against the speed grade's views. The
 clock-tree arcs of the derivative's and the speed grade's views at the
 clock pins are given below, rise and fall (A's are in section 12). The
 speed grade's minimum clk_core arc is the SRAM tap's, since the 17 SRAM
-clock pins are clocked 0.71 to 1.03 ns before the registers' mean at
-the slow corner (0.25 to 0.36 ns at the fast corner) to fit the macros'
-read time. The registers arrive as the clock report below gives.
+clock pins are clocked 0.691 to 0.985 ns before the registers' mean at
+the slow corner (0.239 to 0.357 ns at the fast corner) to fit the
+macros' read time. The registers arrive as the clock report below gives.
 
 .. table:: Clock-tree arcs of the Liberty views (ns)
 
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  hs min_clock_tree_path  hs max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     1.932, 1.838            2.223, 2.128            1.069, 1.067            2.118, 2.037
-   clk_core  fast     0.835, 0.802            0.944, 0.923            0.509, 0.519            0.936, 0.920
-   clk_cap   slow     1.592, 1.522            1.667, 1.607            1.524, 1.469            1.601, 1.520
-   clk_cap   fast     0.679, 0.657            0.711, 0.703            0.651, 0.629            0.680, 0.675
+   clk_core  slow     1.961, 1.867            2.164, 2.073            1.184, 1.174            2.262, 2.173
+   clk_core  fast     0.826, 0.814            0.950, 0.928            0.553, 0.555            0.984, 0.960
+   clk_cap   slow     1.505, 1.439            1.611, 1.565            1.596, 1.541            1.689, 1.604
+   clk_cap   fast     0.648, 0.628            0.698, 0.690            0.689, 0.668            0.728, 0.723
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of hs-4 gives a clk_core mean insertion of 2.176 ns
-(slow) and 0.849 ns (fast) at the registers, with a skew of 0.157 and
-0.097 ns and a port register spread of 0.074 and 0.044 ns. As in the
+The clock report of hs-7 gives a clk_core mean insertion of 2.250 ns
+(slow) and 0.889 ns (fast) at the registers, with a skew of 0.279 and
+0.130 ns and a port register spread of 0.112 and 0.042 ns. As in the
 derivative, each clock pin drives one sg13g2_buf_8 beside it. The clock
-pins present 9.4 fF (clk_core) and 9.2 fF (clk_cap) at the slow corner,
-and the data, reset and test inputs at most 5.5 fF.
+pins present 9.3 fF (clk_core) and 9.2 fF (clk_cap) at the slow corner,
+and the data, reset and test inputs at most 6.3 fF (``cap_in_data[33]``).
+Each data, reset and scan input drives one sg13g2_buf_1 at its pin, and
+``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 85.0 mW, against
-the derivative's 72.9 mW at 120 MHz and A's 105.4 mW. Every group but
-the hold buffers grows by about the ratio of the clocks (1.17). The
-split by group follows
-(``make power-groups-hs``, sign-off's power check alone on hs-4, and on
-release 1.2's database with the same figures).
+Power in the workload run at the typical corner is 85.6 mW, against
+the derivative's 72.7 mW at 120 MHz and A's 105.5 mW. The SRAMs grow
+by the ratio of the clocks (1.17), the clock buffers, registers and
+data logic by 1.18 and the clock gates by 1.23, while the hold buffers
+take less. The split by group follows (``make power-groups-lp`` and
+``make power-groups-hs``, sign-off's power check alone on each final
+database).
 
 .. table:: Power by group, workload run, typical corner (mW)
 
    ===========================  ======  ======
-   Group                        lp-3    hs-4
+   Group                        lp-5    hs-7
    ===========================  ======  ======
-   Clock buffers, all levels     17.86   20.54
-   Clock gates                    2.24    2.59
-   Registers                     35.05   41.44
+   Clock buffers, all levels     17.87   21.06
+   Clock gates                    2.14    2.63
+   Registers                     35.02   41.38
    SRAMs                          6.79    7.92
-   Hold buffers                   0.50    0.25
-   Data logic                    10.50   12.27
-   Total                         72.95   85.02
+   Hold buffers                   0.47    0.29
+   Data logic                    10.41   12.29
+   Total                         72.69   85.57
    ===========================  ======  ======
 
 What differs from the derivative at the boundary: the clk_core period,
-the clock-tree arcs and the port slacks of the views. The pins equal A's
-LEF (401 pins), and the function is B's.
+the clock-tree arcs, the input capacitances and the port slacks of the
+views. The pins, supply pins among them, equal A's LEF (401 pins, as the
+pin check of hs-7's sign-off finds), and the function is B's.
 
 14. Compact derivative
 ======================
@@ -400,9 +445,12 @@ LEF (401 pins), and the function is B's.
 ``bahia_cfar-sa`` has the function, clocks, modes and port budgets of
 the low-power derivative in a smaller die, for a chip whose floorplan
 gives the block a smaller slot. Its layout, abstract and views are its
-own (views/sa). They come from release 1.3 (runs/release-1.3.rst),
-whose clean-clone run built run sa-2's final database again byte for
-byte (runs/sa-2.rst), so the sa-2 figures below are also the release's.
+own (views/sa). The compact derivative's figures below come from the
+final database and sign-off of run sa-4 (runs/sa-4.rst). The run comes
+from the working copy, not from a clean clone, so it is not a release.
+Its sign-off ends in SIGNOFF OPEN with only the size check open (72,736
+logic cells against at most 49,500), and every other check that applies
+passes.
 
 The die is 2,792.16 x 1,394.82 um (3,894,561 um2), 21.5% smaller than
 A's 3,124.80 x 1,587.60 um. The slot must give that outline and the
@@ -428,7 +476,7 @@ and south), 0.8 x 0.2 um, as A's. The supply pins are the TopMetal2
 straps, 74.30 um apart and 13.6 um inside the core on every side (54
 shapes for VDD, 57 for VSS, as sign-off's IR check reads them), and the
 TopMetal1 straps below them are 74.37 um apart. Static IR drop is
-0.141% (1.70 mV) of 1.2 V with the supplies at those pins.
+0.196% (2.36 mV) of 1.2 V with the supplies at those pins.
 
 The chip balances its clock tree against these views. The clock-tree
 arcs of the low-power derivative's and the compact derivative's views
@@ -439,35 +487,37 @@ at the clock pins are given below, rise and fall.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  sa min_clock_tree_path  sa max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     1.932, 1.838            2.223, 2.128            1.909, 1.843            2.159, 2.082
-   clk_core  fast     0.835, 0.802            0.944, 0.923            0.822, 0.800            0.941, 0.922
-   clk_cap   slow     1.592, 1.522            1.667, 1.607            1.475, 1.418            1.578, 1.516
-   clk_cap   fast     0.679, 0.657            0.711, 0.703            0.636, 0.623            0.669, 0.652
+   clk_core  slow     1.961, 1.867            2.164, 2.073            1.951, 1.843            2.110, 2.035
+   clk_core  fast     0.826, 0.814            0.950, 0.928            0.834, 0.808            0.927, 0.908
+   clk_cap   slow     1.505, 1.439            1.611, 1.565            1.491, 1.435            1.577, 1.506
+   clk_cap   fast     0.648, 0.628            0.698, 0.690            0.643, 0.629            0.679, 0.662
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of sa-2 gives a clk_core mean insertion of 2.153 ns
-(slow) and 0.850 ns (fast) at the registers, with a skew of 0.262 and
-0.113 ns and a port register spread of 0.069 and 0.036 ns. Each clock
+The clock report of sa-4 gives a clk_core mean insertion of 2.154 ns
+(slow) and 0.845 ns (fast) at the registers, with a skew of 0.167 and
+0.088 ns and a port register spread of 0.048 and 0.024 ns. Each clock
 pin drives one sg13g2_buf_8 beside it. The clock pins present at most
 9.1 fF at the slow corner, and the data, reset and test inputs at most
-5.6 fF, each driving one sg13g2_buf_1 at its pin.
+5.5 fF. Each data, reset and scan input drives one sg13g2_buf_1 at its
+pin, and ``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 68.5 mW, against
-the derivative's 72.9 mW. The split by group follows
-(``make power-groups-sa``, sign-off's power check alone on sa-2).
+Power in the workload run at the typical corner is 68.6 mW, against
+the derivative's 72.7 mW. The split by group follows
+(``make power-groups-lp`` and ``make power-groups-sa``, sign-off's
+power check alone on each final database).
 
 .. table:: Power by group, workload run, typical corner (mW)
 
    ===========================  ======  ======
-   Group                        lp-3    sa-2
+   Group                        lp-5    sa-4
    ===========================  ======  ======
-   Clock buffers, all levels     17.86   15.88
-   Clock gates                    2.24    1.85
-   Registers                     35.05   33.71
+   Clock buffers, all levels     17.87   15.98
+   Clock gates                    2.14    1.84
+   Registers                     35.02   33.72
    SRAMs                          6.79    6.79
-   Hold buffers                   0.50    0.58
-   Data logic                    10.50    9.74
-   Total                         72.95   68.55
+   Hold buffers                   0.47    0.57
+   Data logic                    10.41    9.74
+   Total                         72.69   68.65
    ===========================  ======  ======
 
 The clock buffers and the data logic take less power than the
@@ -481,10 +531,12 @@ the port slacks of the views. The function is B's.
 ========================================
 
 ``bahia_cfar-sa-c`` is a metal-only change of the compact derivative's
-released layout (release 1.3). It keeps every port, pin, the outline,
-the placement, the clock tree and every layer below Metal1, so the slot,
-the pin windows, the supply pins and the clock-tree arcs of section 14
-apply unchanged. Its abstract (views/sa_c) equals the compact
+layout of run sa-4 (section 14), laid out in run sa-c-3
+(runs/sa-c-3.rst) in the working copy, so it is not a release. It keeps
+every port, pin, the outline, the placement, the clock tree and every
+layer below Metal1, so the slot, the pin windows and the supply pins of
+section 14 apply unchanged, and its clock-tree arcs lie within 5 ps of
+that section's. Its abstract (views/sa_c) equals the compact
 derivative's LEF, and its SDC files equal the compact derivative's.
 
 The C stepping changes two behaviours (the interface specification,
@@ -529,32 +581,35 @@ sets it shows 1.
 The C stepping's Liberty views (views/sa_c) are written from its own
 final database, one corner a session, with the compact derivative's
 views as the reference for the port registers. Its LEF and SDC files
-equal the compact derivative's. Its Liberty differs where the changed
-nets run beside the ingress input registers and their clock wires.
+equal the compact derivative's. Its Liberty differs from the compact
+derivative's by a few picoseconds, where the changed wires run beside
+other nets, as listed below (largest difference of any value).
 
 .. table:: Liberty of the C stepping against the compact derivative
 
-   ==============================  ==================  ==================
-   Arcs                            Slow corner         Fast corner
-   ==============================  ==================  ==================
-   ``s_axis_*`` setup and hold     -17.2 to +17.9 ps   -10.9 to +9.4 ps
-   ``s_axis_tready`` clock to Q    -39.8 to -30.1 ps   -9.0 to -5.9 ps
-   ``scan_in[1]``                  +-17.2 ps           +-8.9 ps
-   ``clk_core`` clock-tree arcs    +2.8 to +3.2 ps     below 1 ps
-   Every other value               below 1 ps          below 1 ps
-   ==============================  ==================  ==================
+   ===================================  ===========  ===========
+   Pins                                 Slow corner  Fast corner
+   ===================================  ===========  ===========
+   ``clk_core`` clock-tree arcs         4.5 ps       1.7 ps
+   ``m_axis_*`` and ``scan_out[*]``     4.0 ps       2.8 ps
+   ``scan_in[*]``                       3.1 ps       1.4 ps
+   ``s_axis_*``                         2.2 ps       1.1 ps
+   Every other pin                      1.5 ps       0.9 ps
+   ===================================  ===========  ===========
 
-A chip that timed its ingress interface against the compact
-derivative's views times it again against these.
+A chip that timed its interfaces against the compact derivative's
+views keeps at least these differences of margin, or times them again
+against these views.
 
 16. Open items
 ==============
 
 The following items are open at hand-off:
 
-- The clk_core skew target of 0.40 ns is not met (0.727 ns at the slow
-  corner); the port budgets count from the mean arrival, so the chip sees
-  the port skew above, not the internal skew.
+- A's clk_core tree misses the skew target of 0.40 ns, with 0.596 ns at
+  the slow corner in the clock report and 0.568 ns in sign-off. The port
+  budgets count from the mean arrival, so the chip sees the port skew of
+  section 4, not the internal skew.
 - The kit's extra DRC rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
 - The C stepping's crossing nets run mostly on Metal3 and not on Metal4

@@ -390,7 +390,8 @@ first and sg13g2_antennanp diodes where a jumper does not suffice, at a
 ratio margin of 30%. The rows are filled with plain fill cells before
 detailed routing, since the kit's decap cells break rule M1.b. Density
 fill for Activ, GatPoly, Metal1 to Metal5 and both top metals is added
-to the GDS in the block's top cell.
+to the GDS in the block's top cell, where room allows (route-7's fill
+places no GatPoly shape).
 
 Nets that detailed routing leaves over the antenna ratio get diodes
 alone, in up to three rounds, since jumpers would cut wires that the
@@ -619,8 +620,7 @@ buffered input pins, in A's outline with A's pins. It has its own
 constraints (hs/constraints), flow folder (hs/, build/hs), RTL patches
 (hs/rtl) and limits (signoff/bahia_cfar_hs.limits.toml, A's with the
 functional clk_core period at 7.143 ns). Scripts that it does not change
-are read from lp/ and flow/ as they are, and the derivative's stage
-inputs keep their release 1.1 content (signoff/release-1.1-inputs.sha256).
+are read from lp/ and flow/ as they are.
 
 14.1 Period budget
 ------------------
@@ -688,6 +688,19 @@ the period.
 
 The credit loop gets one cycle longer and still fits the 16 credits.
 The shot period and latency of the bench's workload run are unchanged.
+
+14.5 ECO
+--------
+
+The speed grade's ECO rounds (hs/eco.tcl) first move any gate-level
+cell that lies more than 60 um from the buffer it drives onto that
+buffer, because the weak gate cell cannot drive such a wire with a
+sharp edge (hs-5: one clone 195 um away, whose registers arrived 0.30
+ns after the mean). The last repairs (hs/fix.tcl) repair setup on the
+third round's extraction by sizing alone, to the rounds' 0.25 ns
+margin, since a round's own estimate can miss what its routed wires
+give (hs-6: -0.559 ns at a gate enable that the round read at +0.310
+ns).
 
 
 15. Compact derivative

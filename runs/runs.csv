@@ -57,3 +57,7 @@ sa-3,2026-12-27,e620a41,6_final,0.512,0.000,2.578,0.080,0,0,1795002,66.7,"bahia_
 lp-4,2026-12-27,e620a41,5_4_eco1,0.740,0.000,2.382,0.080,0,,,,bahia_cfar-lp with the masking corrections: the second ECO round stopped with RSZ-0074 (no tree from the incremental global route for a fanout buffer's net) in lp/eco.tcl; not laid out (lp-4.rst)
 sa-c-2,2026-12-27,945885c,c_2_route,,,,,,2,,,bahia_cfar-sa-c ECO on sa-3: rewiring and checks pass (76 spare cells); local route pass clean; crossing pass stopped after three rounds with 2 Metal2 shorts against the held clock net clk_core_lane2_leaf_2044_net and 1 antenna net; not laid out (sa-c-2.rst)
 hs-5,2026-12-27,e620a41,6_final,0.361,0.000,2.287,0.070,0,0,,,"bahia_cfar-hs with the masking corrections at 7.143 ns: 72534 logic cells; SIGNOFF FAIL on the clock skew goal (0.414 ns, at most 0.40; a late gated subtree of the hub) with size open; setup +0.361 ns; power 85.6 mW; own checks pass; working copy (hs-5.rst)"
+lp-5,2026-12-27,69230d0,6_final,0.466,0.000,2.414,0.080,0,0,1910048,54.6,"bahia_cfar-lp with the masking corrections: ECO rounds again from lp-4's antenna stage with the load repair's cells legalized and globally routed before the setup repair (RSZ-0074 gone); SIGNOFF OPEN (29 passed, size open); power 72.7 mW; skew 0.203 ns (sign-off); own checks pass; working copy (lp-5.rst)"
+sa-4,2026-12-27,69230d0,6_final,0.512,0.000,2.578,0.080,0,0,1795055,66.8,"bahia_cfar-sa ECO rounds again from sa-3's antenna stage with the changed ECO script; SIGNOFF OPEN (29 passed, size open); power 68.6 mW; cell area 1795055 um2; skew 0.159 ns (sign-off); own checks pass; working copy (sa-4.rst)"
+hs-6,2026-12-27,69230d0,6_final,-0.559,-3.393,2.287,0.081,0,0,,,"bahia_cfar-hs ECO rounds again from hs-5's antenna stage with the far clock gate moved onto its buffer: clock report skew 0.279 ns (hs-5 0.434); setup -0.559 ns at 7 gate enables on the third round's extraction; stopped before sign-off (hs-6.rst)"
+hs-7,2026-12-27,69230d0,6_final,0.196,0.000,2.287,0.081,0,0,1944953,55.3,"bahia_cfar-hs last repairs again on hs-6's third round with setup repaired by sizing (3 cells); SIGNOFF OPEN (29 passed, size open; goals pass); skew 0.266 ns (sign-off); power 85.6 mW; own checks pass; working copy (hs-7.rst)"

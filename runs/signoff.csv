@@ -31,61 +31,61 @@ bahia_cfar-b,timed_endpoints,104888
 bahia_cfar-b,wire_length_um,5.69764e+06
 bahia_cfar-hs,bench_latency_cycles,470
 bahia_cfar-hs,bench_shot_cycles,520
-bahia_cfar-hs,cell_area_um2,1.94468e+06
+bahia_cfar-hs,cell_area_um2,1.94495e+06
 bahia_cfar-hs,core_area_um2,4.84551e+06
 bahia_cfar-hs,die_area_um2,4.96093e+06
 bahia_cfar-hs,excepted_endpoints,12
 bahia_cfar-hs,exceptions,9
-bahia_cfar-hs,hold_slack_ns,0.070082
+bahia_cfar-hs,hold_slack_ns,0.081285
 bahia_cfar-hs,max_delays_ns,17.143
 bahia_cfar-hs,period_ns,7.143
-bahia_cfar-hs,power_mw,85.552
-bahia_cfar-hs,setup_slack_ns,0.360695
+bahia_cfar-hs,power_mw,85.5713
+bahia_cfar-hs,setup_slack_ns,0.196199
 bahia_cfar-hs,synth_cells,147987
 bahia_cfar-hs,timed_endpoints,109997
-bahia_cfar-hs,wire_length_um,5.94477e+06
+bahia_cfar-hs,wire_length_um,5.94572e+06
 bahia_cfar-lp,bench_latency_cycles,470
 bahia_cfar-lp,bench_shot_cycles,520
-bahia_cfar-lp,cell_area_um2,1.91421e+06
+bahia_cfar-lp,cell_area_um2,1.91005e+06
 bahia_cfar-lp,core_area_um2,4.84551e+06
 bahia_cfar-lp,die_area_um2,4.96093e+06
 bahia_cfar-lp,excepted_endpoints,12
 bahia_cfar-lp,exceptions,9
-bahia_cfar-lp,hold_slack_ns,0.080095
+bahia_cfar-lp,hold_slack_ns,0.080176
 bahia_cfar-lp,max_delays_ns,18.333
 bahia_cfar-lp,period_ns,8.333
-bahia_cfar-lp,power_mw,72.9461
-bahia_cfar-lp,setup_slack_ns,0.487319
-bahia_cfar-lp,synth_cells,148229
-bahia_cfar-lp,timed_endpoints,106469
-bahia_cfar-lp,wire_length_um,5.87289e+06
+bahia_cfar-lp,power_mw,72.6871
+bahia_cfar-lp,setup_slack_ns,0.465652
+bahia_cfar-lp,synth_cells,147875
+bahia_cfar-lp,timed_endpoints,106358
+bahia_cfar-lp,wire_length_um,5.81484e+06
 bahia_cfar-sa,bench_latency_cycles,470
 bahia_cfar-sa,bench_shot_cycles,520
-bahia_cfar-sa,cell_area_um2,1.795e+06
+bahia_cfar-sa,cell_area_um2,1.79505e+06
 bahia_cfar-sa,core_area_um2,3.79179e+06
 bahia_cfar-sa,die_area_um2,3.89456e+06
 bahia_cfar-sa,excepted_endpoints,12
 bahia_cfar-sa,exceptions,9
-bahia_cfar-sa,hold_slack_ns,0.080245
+bahia_cfar-sa,hold_slack_ns,0.080248
 bahia_cfar-sa,max_delays_ns,18.333
 bahia_cfar-sa,period_ns,8.333
-bahia_cfar-sa,power_mw,68.6462
-bahia_cfar-sa,setup_slack_ns,0.51153
+bahia_cfar-sa,power_mw,68.6455
+bahia_cfar-sa,setup_slack_ns,0.511927
 bahia_cfar-sa,synth_cells,147875
 bahia_cfar-sa,timed_endpoints,104774
-bahia_cfar-sa,wire_length_um,4.93018e+06
+bahia_cfar-sa,wire_length_um,4.93027e+06
 bahia_cfar-sa-c,bench_latency_cycles,470
 bahia_cfar-sa-c,bench_shot_cycles,520
-bahia_cfar-sa-c,cell_area_um2,1.7963e+06
+bahia_cfar-sa-c,cell_area_um2,1.79505e+06
 bahia_cfar-sa-c,core_area_um2,3.79179e+06
 bahia_cfar-sa-c,die_area_um2,3.89456e+06
 bahia_cfar-sa-c,excepted_endpoints,12
 bahia_cfar-sa-c,exceptions,9
-bahia_cfar-sa-c,hold_slack_ns,0.075487
+bahia_cfar-sa-c,hold_slack_ns,0.080248
 bahia_cfar-sa-c,max_delays_ns,18.333
 bahia_cfar-sa-c,period_ns,8.333
-bahia_cfar-sa-c,power_mw,68.5787
-bahia_cfar-sa-c,setup_slack_ns,0.671598
-bahia_cfar-sa-c,synth_cells,147853
+bahia_cfar-sa-c,power_mw,68.6743
+bahia_cfar-sa-c,setup_slack_ns,0.353529
+bahia_cfar-sa-c,synth_cells,148535
 bahia_cfar-sa-c,timed_endpoints,104786
-bahia_cfar-sa-c,wire_length_um,4.95601e+06
+bahia_cfar-sa-c,wire_length_um,4.94892e+06

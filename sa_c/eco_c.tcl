@@ -174,8 +174,8 @@ proc tap {family polarity point what} {
 
 # A net that gains a load is routed again whole, so a signal is taken
 # from the member of its family, of the polarities allowed, whose wire
-# grows least with a load at the point: the half perimeter of its pins
-# and the point. Returns the net and its polarity.
+# grows least with a load at the point, by the half perimeter of its
+# pins with and without the point. Returns the net and its polarity.
 proc net_span {net point} {
   lassign $point x y
   set x1 $x
@@ -196,9 +196,9 @@ proc short_tap {net polarities point what} {
   set best {}
   dict for {member polarity} [signal_family $net] {
     if {$polarity ni $polarities || [llength [load_pins $member]] >= 8} continue
-    set span [net_span $member $point]
-    if {![llength $best] || $span < [lindex $best 2]} {
-      set best [list $member $polarity $span]
+    set growth [expr {[net_span $member $point] - [net_span $member [net_point $member]]}]
+    if {![llength $best] || $growth < [lindex $best 2]} {
+      set best [list $member $polarity $growth]
     }
   }
   if {![llength $best]} {

@@ -27,9 +27,8 @@ doc/img/clock_tree.png.
 commit e620a41, in A's RTL, B's patch, the speed grade's patches and
 the model: the kept targets now take the strong count's group anchor
 (interface specification, section 6.3), and B writes 1 wherever a mask
-difference is 0 or less (section 9.1). Every design is being laid out
-again from that commit, in the working copy and not yet in a release
-run. Sign-off ends in SIGNOFF OPEN at best, because the size check is
+difference is 0 or less (section 9.1). Every design has been laid out
+again from that commit, in the working copy and not in a release run. Sign-off ends in SIGNOFF OPEN at best, because the size check is
 open for every configuration: A's synthesis has 72,684 logic cells
 against at most 49,500, 1.5 times the planned 33,000 (signoff/pending).
 
@@ -37,10 +36,10 @@ against at most 49,500, 1.5 times the planned 33,000 (signoff/pending).
 |---|---|---|
 | A, bahia_cfar | route-7 (runs/route-7.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; own checks pass |
 | B, bahia_cfar-b | eco-b-2 (runs/eco-b-2.rst) | metal-only ECO of route-7; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; scan flush and layer XOR (0 of 11 base layers differ) pass |
-| Compact derivative, bahia_cfar-sa | sa-3 (runs/sa-3.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open; setup +0.512 ns, power 68.6 mW, cell area 1,795,002 um2; own checks pass |
-| Speed grade, bahia_cfar-hs | hs-5 (runs/hs-5.rst) | laid out; `make signoff-hs` SIGNOFF FAIL: the clock skew goal fails (0.414 ns, at most 0.40) because one gated subtree of the hub arrives up to 0.30 ns late, and size is open; setup +0.361 ns at 7.143 ns, power 85.6 mW; own checks pass |
-| Low-power derivative, bahia_cfar-lp | lp-4 (runs/lp-4.rst) | stopped in its second ECO round: the resizer could not build a net's tree from the incremental global route (RSZ-0074); not laid out |
-| C stepping, bahia_cfar-sa-c | sa-c-2 (runs/sa-c-2.rst) | its ECO on sa-3 stopped after three route rounds with two Metal2 shorts against a held clock wire; not laid out |
+| Compact derivative, bahia_cfar-sa | sa-4 (runs/sa-4.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open; setup +0.512 ns, power 68.6 mW, cell area 1,795,055 um2; own checks pass |
+| Speed grade, bahia_cfar-hs | hs-7 (runs/hs-6.rst, runs/hs-7.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open; setup +0.196 ns at 7.143 ns, skew 0.266 ns, power 85.6 mW; own checks pass |
+| Low-power derivative, bahia_cfar-lp | lp-5 (runs/lp-5.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open; setup +0.466 ns, power 72.7 mW, skew 0.203 ns; own checks pass |
+| C stepping, bahia_cfar-sa-c | sa-c-3 (runs/sa-c-3.rst) | metal-only ECO of sa-4, routed with 0 markers, 0 of 4,358 clock nets changed; `make signoff-sa-c` SIGNOFF FAIL on the setup goal (+0.354 ns, at least 0.40), since the status write decode loads an inverter on the ingress credit path, and size is open |
 
 Releases 1.0 to 1.3 (runs/release-1.0.rst to runs/release-1.3.rst) are
 of the design before the corrections and carry both defects. Their
@@ -149,8 +148,8 @@ Open:
 
 `bahia_cfar-lp` has the B stepping's function, A's outline, pins and
 limits, and a layout of its own with a clock network built by script
-(plan, section 13), in lp/ and build/lp, so that A's and B's stage
-inputs keep their release 1.0 content (`make release-inputs`, in CI).
+(plan, section 13), in lp/ and build/lp, apart from A's and B's stage
+inputs.
 Its figures come from release-1.1 (runs/release-1.1.rst): one
 uninterrupted `make release-1.1 CORES=12` on a clean clone of commit
 524c3ee with an empty HOME, 2 h 54 min, exit status 0. It built the
@@ -206,8 +205,7 @@ the derivative's clock network and A's outline and pins (plan, section
 14). It has its own constraints, settings, RTL patches and scripts in
 hs/, its own build folder (build/hs) and its own limits
 (signoff/bahia_cfar_hs.limits.toml), and reads the derivative's and A's
-unchanged scripts, so the derivative's stage inputs keep their release
-1.1 content (`make release-lp-inputs`, in CI). Its figures come from
+scripts that it does not change. Its figures come from
 release-1.2 (runs/release-1.2.rst): one uninterrupted `make release-1.2
 CORES=12` on a clean clone of commit 0a7aed9 with an empty HOME and the
 locked limits beside it, 3 h 02 min, which ran the speed grade's flow
@@ -274,7 +272,7 @@ beside the speed grade's rebuild, then ran `make signoff-sa` and
 (runs/sa-2.rst) byte for byte, so sa-2's stage figures stand for the
 release.
 
-![Compact derivative, routed (run sa-3)](doc/img/sa_layout.png)
+![Compact derivative, routed (run sa-4)](doc/img/sa_layout.png)
 
 **`make signoff-sa` ends in SIGNOFF PASS** (30 checks passed; frozen,
 levels, faults and record had nothing to judge), and its own checks
@@ -334,9 +332,8 @@ section 15). The RTL patch on B's patched tree, the model rules, cases
 and expected words, the proof of the overflow register, the ECO, its
 settings and make files are in sa_c/, its build folder is build/sa_c,
 and its sign-off configuration signoff/bahia_cfar_sa_c.toml includes the
-compact derivative's locked limits. B's patched tree and every released
-design keep their inputs (CI checks B's source stamp against release
-1.3's).
+compact derivative's locked limits. The C files stay out of B's patched
+tree, so they leave B's source stamp unchanged.
 
 The figures below come from run sa-c-1 (runs/sa-c-1.rst) in the working
 copy, with the inputs of commit 4eb6ae7. The release run of release 1.4
