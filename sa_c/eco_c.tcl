@@ -172,10 +172,11 @@ proc tap {family polarity point what} {
   return $best
 }
 
-# A net that gains a load is routed again whole, so a signal is taken
-# from the member of its family, of the polarities allowed, whose wire
-# grows least with a load at the point, by the half perimeter of its
-# pins with and without the point. Returns the net and its polarity.
+# A net that gains a load is routed again whole, and no diode may be
+# added, so a signal is taken from the member of its family, of the
+# polarities allowed, whose whole wire with a load at the point is
+# shortest: the half perimeter of its pins and the point. Returns the
+# net and its polarity.
 proc net_span {net point} {
   lassign $point x y
   set x1 $x
@@ -196,9 +197,9 @@ proc short_tap {net polarities point what} {
   set best {}
   dict for {member polarity} [signal_family $net] {
     if {$polarity ni $polarities || [llength [load_pins $member]] >= 8} continue
-    set growth [expr {[net_span $member $point] - [net_span $member [net_point $member]]}]
-    if {![llength $best] || $growth < [lindex $best 2]} {
-      set best [list $member $polarity $growth]
+    set span [net_span $member $point]
+    if {![llength $best] || $span < [lindex $best 2]} {
+      set best [list $member $polarity $span]
     }
   }
   if {![llength $best]} {
@@ -749,10 +750,22 @@ foreach bit {63 62 61 60 39 38 37 36 35 34 33 32} {
   lappend sources [register u_ingress.beat_data\[$bit\]] [expr {$bit in {60 36}}]
 }
 set point [midpoint [lmap {flop want} $sources { centre $flop }]]
+
+# A gate of the design's logic that the decode taps more than a segment
+# away can sit on a path with little slack (sa-c-3: an inverter of bit
+# 62 on the credit path lost 0.47 ns to the decode's wire), so it drives
+# only a spare inverter beside it, which takes the wire to the decode.
+set far_taps 0
 set literals [lmap {flop want} $sources {
   lassign [short_tap [pin_net $flop Q] {0 1} $point "[$flop getName] Q"] net polarity
+  if {$net ne [pin_net $flop Q] && [distance [net_point $net] $point] > $segment_um} {
+    set net [gate sg13g2_inv_1 [list $net] eco_c_status_tap_$far_taps "status write decode"]
+    set polarity [expr {!$polarity}]
+    incr far_taps
+  }
   list $net [expr {$polarity ^ !$want}]
 }]
+puts "status write decode: $far_taps inputs taken through a spare inverter beside their gate"
 set write_nets [lmap literal $literals { lindex $literal 0 }]
 set write_ones [lmap literal $literals index [lsearch -all $literals *] {
   if {[lindex $literal 1]} continue
