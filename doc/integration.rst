@@ -532,7 +532,10 @@ the port slacks of the views. The function is B's.
 
 ``bahia_cfar-sa-c`` is a metal-only change of the compact derivative's
 layout of run sa-4 (section 14), laid out in run sa-c-3
-(runs/sa-c-3.rst) in the working copy, so it is not a release. It keeps
+(runs/sa-c-3.rst) in the working copy, so it is not a release. That
+layout misses the setup goal of 0.40 ns (+0.354 ns at the slow corner),
+so the C stepping is not signed off, and the views below describe it
+as it stands. It keeps
 every port, pin, the outline, the placement, the clock tree and every
 layer below Metal1, so the slot, the pin windows and the supply pins of
 section 14 apply unchanged, and its clock-tree arcs lie within 5 ps of
@@ -616,7 +619,11 @@ The following items are open at hand-off:
   and Metal5 as planned (runs/sa-c-1.rst). The abstract obstructs
   every layer over the outline (section 8), so the chip sees no
   difference.
-- The C stepping's release (1.4) has not been run.
+- The C stepping misses its setup goal (section 15), and no design of
+  this hand-off comes from a release run on a clean clone. Releases 1.0
+  to 1.3 hold the design before the masking corrections.
+- The size check is open for every design: the netlist has about 2.2
+  times the planned 33,000 cells.
 - The GDS carries the time of writing in its library and cell headers,
   so a GDS streamed again from the same database has another SHA-256.
   Compare a rebuilt GDS by layer XOR, not by checksum.

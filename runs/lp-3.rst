@@ -178,7 +178,7 @@ signoff/bahia_cfar_lp.toml -j 12 --record``):
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, so nothing was compared (wording shortened)
    PASS  rebuilt      6 of 6 items passed, 0 s
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        16 of 16 items passed, 27 s

@@ -89,7 +89,7 @@ signoff-lp``, 01:31:24 to 01:51 UTC:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, so nothing was compared (wording shortened)
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      6 of 6 items passed, 0 s
    PASS  design       14 of 14 items passed, 2 s

@@ -61,3 +61,6 @@ lp-5,2026-12-27,69230d0,6_final,0.466,0.000,2.414,0.080,0,0,1910048,54.6,"bahia_
 sa-4,2026-12-27,69230d0,6_final,0.512,0.000,2.578,0.080,0,0,1795055,66.8,"bahia_cfar-sa ECO rounds again from sa-3's antenna stage with the changed ECO script; SIGNOFF OPEN (29 passed, size open); power 68.6 mW; cell area 1795055 um2; skew 0.159 ns (sign-off); own checks pass; working copy (sa-4.rst)"
 hs-6,2026-12-27,69230d0,6_final,-0.559,-3.393,2.287,0.081,0,0,,,"bahia_cfar-hs ECO rounds again from hs-5's antenna stage with the far clock gate moved onto its buffer: clock report skew 0.279 ns (hs-5 0.434); setup -0.559 ns at 7 gate enables on the third round's extraction; stopped before sign-off (hs-6.rst)"
 hs-7,2026-12-27,69230d0,6_final,0.196,0.000,2.287,0.081,0,0,1944953,55.3,"bahia_cfar-hs last repairs again on hs-6's third round with setup repaired by sizing (3 cells); SIGNOFF OPEN (29 passed, size open; goals pass); skew 0.266 ns (sign-off); power 85.6 mW; own checks pass; working copy (hs-7.rst)"
+sa-c-3,2026-12-27,69230d0,6_final,0.354,0.000,,0.080,0,0,1795055,,"bahia_cfar-sa-c ECO on sa-4 with no spare pin under a clock wire: 77 spares; both route passes clean in two rounds; 198 nets changed, 0 of 4358 clock nets; SIGNOFF FAIL on the setup goal (0.354 ns, at least 0.40; the status write decode loads an inverter on the ingress credit path) with size open; working copy (sa-c-3.rst)"
+sa-c-4,2026-12-27,7f5ae36,c_2_route,,,,,,0,,,"bahia_cfar-sa-c with decode taps chosen by wire growth: register nets up to 1120 um routed again whole; crossing pass left 2 antenna nets; stopped; rule reverted (sa-c-4.rst)"
+sa-c-5,2026-12-27,023d1b6,c_2_route,0.503,,,,,0,,,"bahia_cfar-sa-c with far decode taps through a spare inverter beside their gate: 86 spares; +0.503 ns before routing; crossing pass 0 markers but 1 antenna net (u_ingress.beat_data[39], Metal3 ratio 235.5 against 200); stopped; not laid out (sa-c-5.rst)"

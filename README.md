@@ -39,7 +39,7 @@ against at most 49,500, 1.5 times the planned 33,000 (signoff/pending).
 | Compact derivative, bahia_cfar-sa | sa-4 (runs/sa-4.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open; setup +0.512 ns, power 68.6 mW, cell area 1,795,055 um2; own checks pass |
 | Speed grade, bahia_cfar-hs | hs-7 (runs/hs-6.rst, runs/hs-7.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open; setup +0.196 ns at 7.143 ns, skew 0.266 ns, power 85.6 mW; own checks pass |
 | Low-power derivative, bahia_cfar-lp | lp-5 (runs/lp-5.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open; setup +0.466 ns, power 72.7 mW, skew 0.203 ns; own checks pass |
-| C stepping, bahia_cfar-sa-c | sa-c-3 (runs/sa-c-3.rst) | metal-only ECO of sa-4, routed with 0 markers, 0 of 4,358 clock nets changed; `make signoff-sa-c` SIGNOFF FAIL on the setup goal (+0.354 ns, at least 0.40), since the status write decode loads an inverter on the ingress credit path, and size is open |
+| C stepping, bahia_cfar-sa-c | sa-c-3 (runs/sa-c-3.rst); sa-c-4 and sa-c-5 stopped | metal-only ECO of sa-4, routed with 0 markers, 0 of 4,358 clock nets changed; `make signoff-sa-c` SIGNOFF FAIL on the setup goal (+0.354 ns, at least 0.40), since the status write decode loads an inverter on the ingress credit path, and size is open. Two later tap rules left 2 and 1 antenna nets in the crossing route (runs/sa-c-4.rst, runs/sa-c-5.rst) |
 
 Releases 1.0 to 1.3 (runs/release-1.0.rst to runs/release-1.3.rst) are
 of the design before the corrections and carry both defects. Their
