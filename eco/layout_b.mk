@@ -106,8 +106,9 @@ gds-b: $(B_FLOW_BUILD)/6_final.gds
 # --------------------------------------------------------------
 
 # A clock wire moved by one track in the B DEF must fail the comparison
-# on that net, and lane 0's word mux legs swapped must fail the logic
-# check of the rewiring. The second runs in a folder of its own.
+# on that net. Lane 0's word mux legs swapped, its clamp NOR on one bit
+# twice and its load end taken one inverter early must each fail the
+# logic check of the rewiring, in a folder of their own.
 B_BAD = $(B_ECO_WORK)/bad
 
 # A bad case of the ECO script, which must stop with the given error.
@@ -135,6 +136,7 @@ eco-b-bad:
 	@echo "eco-b-bad: the moved clock wire failed as expected"
 	$(call b_bad_case,swapped_legs,bad case: lane 0 word mux legs swapped,FLW-0086.*lane 0: overflow logic wrong,the swapped mux legs)
 	$(call b_bad_case,clamp_input,bad case: lane 0 clamp NOR takes bit 1 twice,FLW-0087.*lane 0: write data bit 0,the clamp NOR with bit 1 twice)
+	$(call b_bad_case,short_chain,bad case: lane 0 load end taken one inverter early,FLW-0086.*lane 0: overflow logic wrong,the load end one inverter short)
 
 # --------------------------------------------------------------
 # Hand-off views and sign-off of B

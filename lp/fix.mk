@@ -16,7 +16,8 @@ export LP_FIX_CLOCK_SLEW = 0.20
 # over 60 fF gets a buffer at its pin (lp-3: 65.6 fF on one).
 export LP_FIX_MACRO_CAP  = 0.060
 
-# Setup is repaired to this margin on the third round's extraction, for
-# the difference between that extraction and the final one (hs-7: 0.08
-# ns)
-export LP_FIX_SETUP_MARGIN = 0.25
+# Setup is repaired to this margin on the third round's extraction: the
+# derivatives' setup goal of 0.40 ns plus the difference between that
+# extraction and the final one (hs-7: 0.08 ns). A margin of 0.25 ns left
+# sa-6 at +0.296 ns on the final extraction.
+export LP_FIX_SETUP_MARGIN = 0.50
