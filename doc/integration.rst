@@ -15,20 +15,12 @@ pass-through, runs on two asynchronous clocks (``clk_core`` at 120 MHz
 and ``clk_cap`` at 100 MHz) and has one supply pair. Its ports and modes
 are those of the interface specification. Every figure here describes
 the A stepping unless it names B, and comes from the final database and
-sign-off of run route-7 (runs/route-7.rst) for A and of run eco-b-2
+sign-off of run route-9 (runs/route-9.rst) for A and of run eco-b-2
 (runs/eco-b-2.rst), the metal-only ECO of route-7, for B. Both runs come
 from the working copy, not from a clean clone, so neither is a release.
 Their sign-off ends in SIGNOFF OPEN with only the size check open
-(72,684 logic cells for A and 72,752 for B, against at most 49,500),
+(73,588 logic cells for A and 72,752 for B, against at most 49,500),
 and every other check that applies passes.
-
-Those runs, and the derivatives' runs named in sections 12 to 15, are
-of the RTL before commit de0cab3, which moves pass 2 to the shot's
-first or last candidate when pass 1 has masked the second target
-(interface specification, section 6.4). The layouts of that RTL, whose
-views are in views/, are listed in the README with their records
-(route-9, hs-8 and the runs after them). Their outline, pins, modes
-and constraints are those given here.
 
 2. Outline
 ==========
@@ -80,7 +72,7 @@ the north and south edges (x = 1,412.40 to 1,712.40 um).
 
 Both clock pins are on the west edge, ``clk_core`` at y = 1,166.34 um and
 ``clk_cap`` at y = 1,186.92 um. The insertion delay and skew of the two
-trees (16,310 and 276 sinks) are given below. The clock report
+trees (16,570 and 276 sinks) are given below. The clock report
 gives late arrivals at the slow corner and early ones at the fast
 corner, with the 5% on-chip variation, so its figures lie about 5% off
 the midway arrivals of A's sign-off run. The port skew is the largest distance
@@ -91,18 +83,18 @@ of a port register's arrival from the mean.
    ========  =======  ===============  ==============  =============  ====================
    Clock     Corner   Mean, sign-off   Range, report   Skew, report   Port skew, sign-off
    ========  =======  ===============  ==============  =============  ====================
-   clk_core  slow     3.220            3.046 to 3.642  0.596          0.222
-   clk_core  typical  2.075            \-              \-             0.137
-   clk_core  fast     1.439            1.177 to 1.482  0.305          0.091
-   clk_cap   slow     1.298            1.195 to 1.429  0.234          0.160
-   clk_cap   typical  0.845            \-              \-             0.105
-   clk_cap   fast     0.595            0.495 to 0.611  0.116          0.073
+   clk_core  slow     3.174            2.891 to 3.698  0.807          0.096
+   clk_core  typical  2.039            \-              \-             0.068
+   clk_core  fast     1.410            1.147 to 1.487  0.340          0.050
+   clk_cap   slow     1.301            1.199 to 1.444  0.244          0.159
+   clk_cap   typical  0.844            \-              \-             0.105
+   clk_cap   fast     0.593            0.493 to 0.613  0.120          0.074
    ========  =======  ===============  ==============  =============  ====================
 
 The port skew above is in func mode, where the specification's limit is
 0.5 ns. With the scan port registers counted in shift and capture mode it
-is 0.253 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
-at most 80.6 ps at the typical corner. The Liberty views carry each tree
+is 0.301 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
+at most 94.7 ps at the typical corner. The Liberty views carry each tree
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock
 pin, so the chip's tree can balance the block against the chip's registers.
 
@@ -142,8 +134,8 @@ Sign-off assumed an sg13g2_buf_2 on every data input, an sg13g2_buf_8 on
 each clock, and loads of 20 fF on the egress and pass-through outputs and
 10 fF on the others. At the slow corner the data inputs present 3 to
 8 fF, except most ``cap_in_data`` and ``cap_in_side`` bits, which run on
-block wire to buffers in the corridor and present up to 0.22 pF. The
-clock pins present 0.1294 pF (clk_core) and 0.1005 pF (clk_cap).
+block wire to buffers in the corridor and present up to 0.19 pF. The
+clock pins present 0.1261 pF (clk_core) and 0.1014 pF (clk_cap).
 
 6. Resets
 =========
@@ -190,10 +182,10 @@ and the TopMetal1 strap ends on the north and south edges. The IR figures
 assume every TopMetal2 strap fed, so the chip joins each one at the west
 or east edge with a TopMetal2 strap of its own.
 
-Static IR drop is 0.138% (1.65 mV) on VSS and 0.164% (1.97 mV) on VDD,
+Static IR drop is 0.154% (1.84 mV) on VSS and 0.138% (1.66 mV) on VDD,
 against the specification's limit of 3% per rail, and B's sign-off finds
 the same. The analysis held every TopMetal2 pin shape at the ideal
-supply and drew the 105.5 mW of the bench's workload run at the typical
+supply and drew the 107.2 mW of the bench's workload run at the typical
 corner, with glitch power left out, so both figures are estimates.
 Dynamic drop was not analysed.
 
@@ -206,8 +198,8 @@ therefore routes no signal and no supply across the block, where the
 block's own grid takes both top metals at a 37.8 um strap pitch. The
 block's GDS carries its own density fill for Activ, Metal1 to Metal5
 and both top metals, so the chip's fill leaves the outline free.
-The fill places no GatPoly shapes in route-7, where the cells give
-GatPoly 19.4 to 27.8% in every window, and the density deck passes.
+The fill places no GatPoly shapes. The cells give GatPoly 19.25 to
+27.90% in every window, and the density deck passes.
 
 9. Views and corners
 ====================
@@ -237,16 +229,16 @@ at the chip level uses the netlist and SPEF with the mode's SDC.
 ``make views`` reads each SDC back in a fresh session and fails when one
 of 20 sampled port slacks departs from the project's constraints.
 Sign-off compares the committed views with those of the build folder
-(6 of 6 equal for A in route-7 and for B in eco-b-2). No typical-corner
+(6 of 6 equal for A, and for B in eco-b-2). No typical-corner
 view is written.
 
 The large views stay in the build folder with the SHA-256 of the GDS and
-of the final database. Those of route-7 (A) and eco-b-2 (B) are:
+of the final database. Those of A and of eco-b-2 (B) are:
 
 .. code-block:: text
 
-   A bahia_cfar.gds (6_final.gds)  3db0c1079b7f7203f7a7b6732b18e318686ad85d93e6a34219413ec551046732
-   A 6_final.odb                   4837c5faaa8edfc62df1a6fca15ce4e7b0ed376b917f3ef10f6f56f8e09a136d
+   A bahia_cfar.gds (6_final.gds)  37737a7f78f586816d228f52646ea5860a85646e08729805e30f614f4e9399c4
+   A 6_final.odb                   db89ae9c15d9c966030d53b51734e78af09ce059e699727168f416c83d72b60e
    B bahia_cfar.gds (6_final.gds)  abed724ad2eb39995c82aaf0593b0690d0b381334fa3d4e6ed52703ead6fe676
    B 6_final.odb                   07eda52a68b31de84afb2eda7d196fa40bfa227967f37ab2f2fcf5e322b6c0e6
 
@@ -263,16 +255,14 @@ the residual writes 1 instead of 0.
 
 B's views are in views/b. Their LEF and SDC equal A's (B's SDC keeps A's
 port reference registers, since B keeps A's clock tree). B's Liberty
-keeps A's pin capacitances, output transitions and area, and differs
-from A's in 2,354 of the 6,312 values at the slow corner and in 1,735 at
-the fast corner. Most of these differ by 0.1 ps or less. The larger ones
-lie on 45 pins (``m_axis_*``, ``scan_out[6:2]``, ``scan_in[0]``,
-``scan_in[6]``, ``cap_in_data[95]``, ``cap_in_data[101]`` and
-``cap_in_side[2]``) and stay below 2 ps, except the setup and hold
-constraints of ``cap_in_data[95]``, which differ by up to 6.6 ps at the
-slow corner and 3.0 ps at the fast one. The corridor net of that bit
-keeps A's wires, but coupling to the ECO's wires beside it leaves it
-with 5 fF less extracted capacitance than in A.
+keeps A's output transitions and area and, within 0.8 fF, A's pin
+capacitances. Of its 10,953 timing values at each corner, 3,382 differ
+from A's. The ``clk_core`` clock-tree arcs lie 7.7 to 8.0 ps later than
+A's at the slow corner and 4.5 ps later at the fast corner, and the
+arcs of the ``clk_core`` ports move with them by up to 7.3 ps (slow) and
+4.5 ps (fast). The ``clk_cap`` arcs and the ``cap_*`` ports differ by
+at most 2.3 ps. The clock tree's cells and wires are A's, so the shift
+comes from the extraction of the wires beside it.
 
 11. Spare cells
 ===============
@@ -280,17 +270,22 @@ with 5 fF less extracted capacitance than in A.
 Spare groups stand on a 100 um grid, so every placed cell lies within
 100 um of one. Each holds a scan flop (sg13g2_sdfrbpq_1) on clk_core, the
 core reset and a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21, MUX2
-and inverter with inputs tied low. The block has 496 groups, 3.47% of the
+and inverter with inputs tied low. The block has 496 groups, 3.41% of the
 cell area.
 
 In each lane B takes one whole group for the overflow bit and 16 single
 cells for the zero clamp, which ORs A's write data bit 0 with the NOR of
 its bits 15 to 1 (b_1_spares.rpt of B's ECO). Each clamp cell is the
-nearest unused one whose pins no clock wire covers by half or more, so a lane's
-clamp draws on five or six groups, 7.6 to 135.8 um from its write data
-bit 0 register. After B, 471 groups are untouched and the 21 clamp
-groups keep every cell the clamp does not use. The spare cells left
-after B are listed below.
+nearest unused one whose pins no clock wire covers by half or more, so a
+lane's clamp draws on five groups, 18.9 to 130.9 um from its write data
+bit 0 register. A signal that the overflow logic takes from a net whose
+driver lies more than 200 um from the overflow group reaches it through
+spare inverters, one near each point that divides the way into equal
+parts of at most 200 um, because a long new wire on a single gate input
+breaks the antenna rule and a metal-only change can add no diode. B uses
+31 such inverters, one to four on each of 12 taps. After B, 441 groups
+are untouched, and the clamp and repeater groups keep every cell that B does
+not use. The spare cells left after B are listed below.
 
 .. table:: Spare cells left after B
 
@@ -299,12 +294,12 @@ after B are listed below.
    ==================  ==============
    sg13g2_sdfrbpq_1    492
    sg13g2_nand2_1      476
-   sg13g2_nor2_1       474
+   sg13g2_nor2_1       475
    sg13g2_and2_1       488
    sg13g2_or2_1        488
-   sg13g2_a21oi_1      474
+   sg13g2_a21oi_1      473
    sg13g2_mux2_1       492
-   sg13g2_inv_1        488
+   sg13g2_inv_1        457
    ==================  ==============
 
 12. Low-power derivative
@@ -313,11 +308,13 @@ after B are listed below.
 ``bahia_cfar-lp`` takes A's slot: the same die, signal pins, pin order,
 port budgets and modes, with the B stepping's function. Its layout is
 its own, and so are its views (views/lp). The derivative's figures below
-come from the final database and sign-off of run lp-5 (runs/lp-5.rst).
+come from the final database and sign-off of run lp-6 (runs/lp-6.rst).
 The run comes from the working copy, not from a clean clone, so it is
 not a release. Its sign-off ends in SIGNOFF OPEN with only the size
-check open (72,736 logic cells against at most 49,500), and every other
-check that applies passes.
+check open (73,580 logic cells against at most 49,500), and every other
+check that applies passes. Run lp-7 (runs/lp-7.rst) rebuilt the same
+final database byte for byte, and the same views, with the current
+scripts.
 
 The chip balances its clock tree against these views, not A's, since
 the derivative's registers clock about 1 ns earlier. The clock-tree
@@ -328,42 +325,44 @@ arcs of the two views at the clock pins are given below, rise and fall.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   A min_clock_tree_path   A max_clock_tree_path   lp min_clock_tree_path  lp max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     2.791, 2.741            3.359, 3.479            1.961, 1.867            2.164, 2.073
-   clk_core  fast     1.210, 1.197            1.531, 1.580            0.826, 0.814            0.950, 0.928
-   clk_cap   slow     1.045, 1.091            1.269, 1.311            1.505, 1.439            1.611, 1.565
-   clk_cap   fast     0.497, 0.518            0.619, 0.641            0.648, 0.628            0.698, 0.690
+   clk_core  slow     2.641, 2.632            3.409, 3.498            2.001, 1.894            2.167, 2.102
+   clk_core  fast     1.178, 1.179            1.535, 1.575            0.833, 0.803            0.945, 0.920
+   clk_cap   slow     1.045, 1.090            1.278, 1.323            1.560, 1.491            1.644, 1.598
+   clk_cap   fast     0.493, 0.514            0.620, 0.642            0.665, 0.642            0.708, 0.700
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of lp-5 gives a clk_core mean insertion of 2.185 ns
-(slow) and 0.852 ns (fast), with a skew of 0.213 and 0.118 ns and a
-port register spread of 0.069 and 0.042 ns. Each clock pin drives one
+The clock report gives a clk_core mean insertion of 2.214 ns (slow)
+and 0.862 ns (fast), with a skew of 0.174 and 0.107 ns and a port
+register spread of 0.065 and 0.050 ns. Each clock pin drives one
 sg13g2_buf_8 beside it, and the clock pins present 9.3 fF (clk_core)
-and 9.2 fF (clk_cap) at the slow corner. The data, reset and test
-inputs present at most 5.5 fF. Each data, reset and scan input drives
-one sg13g2_buf_1 at its pin, and ``scan_en`` and ``test_mode`` drive
-one sg13g2_buf_4 each.
+and 9.1 fF (clk_cap) at the slow corner. The data, reset and test
+inputs present at most 6.0 fF (``cap_in_data[9]``). Each data, reset
+and scan input drives one sg13g2_buf_1 at its pin, and ``scan_en`` and
+``test_mode`` drive one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 72.7 mW, against
-A's 105.5 mW. The split by group follows.
+Power in the workload run at the typical corner is 72.8 mW, against
+A's 107.2 mW. The split by group below divides each sign-off run's own
+power table (one row per instance) with scripts/power_groups.tcl, and
+its groups add up to that run's power figures.
 
 .. table:: Power by group, workload run, typical corner (mW)
 
    ===========================  ======  ======
-   Group                        A       lp-5
+   Group                        A       lp
    ===========================  ======  ======
-   Clock buffers, all levels     50.89   17.87
-   Clock gates                    1.04    2.14
-   Registers                     35.01   35.02
+   Clock buffers, all levels     52.44   17.54
+   Clock gates                    1.06    2.14
+   Registers                     35.20   35.21
    SRAMs                          6.79    6.79
-   Hold buffers                   1.04    0.47
-   Data logic                    10.74   10.41
-   Total                        105.51   72.69
+   Hold buffers                   1.06    0.49
+   Data logic                    10.65   10.60
+   Total                        107.20   72.77
    ===========================  ======  ======
 
 What differs from A and B at the boundary: the clock-tree arcs and
 the input capacitances above and the port slacks of the views. The
 pins, supply pins among them, equal A's LEF (401 pins, as the pin check
-of lp-5's sign-off finds).
+after sign-off finds).
 The function is B's, so the end-of-shot word's bit 15 and the mask
 clamp behave as section 10 gives for B.
 
@@ -374,10 +373,11 @@ clamp behave as section 10 gives for B.
 pin order and modes as A and the derivative, with the B stepping's
 function and clk_core at 140 MHz (7.143 ns). Its layout and views are
 its own (views/hs). The speed grade's figures below come from the final
-database and sign-off of run hs-7 (runs/hs-7.rst). The run comes from the working copy,
-not from a clean clone, so it is not a release. Its sign-off ends in
-SIGNOFF OPEN with only the size check open (72,533 logic cells against
-at most 49,500), and every other check that applies passes.
+database and sign-off of run hs-8 (runs/hs-8.rst). The run comes from
+the working copy, not from a clean clone, so it is not a release. Its
+sign-off ends in SIGNOFF OPEN with only the size check open (73,094
+logic cells against at most 49,500), and every other check that applies
+passes.
 
 The port budgets keep their values in nanoseconds, so the neighbours
 meet the same delays as at 120 MHz and the block keeps less inside.
@@ -396,8 +396,8 @@ The chip balances its clock tree against the speed grade's views. The
 clock-tree arcs of the derivative's and the speed grade's views at the
 clock pins are given below, rise and fall (A's are in section 12). The
 speed grade's minimum clk_core arc is the SRAM tap's, since the 17 SRAM
-clock pins are clocked 0.691 to 0.985 ns before the registers' mean at
-the slow corner (0.239 to 0.357 ns at the fast corner) to fit the
+clock pins are clocked 0.765 to 1.062 ns before the registers' mean at
+the slow corner (0.268 to 0.384 ns at the fast corner) to fit the
 macros' read time. The registers arrive as the clock report below gives.
 
 .. table:: Clock-tree arcs of the Liberty views (ns)
@@ -405,47 +405,46 @@ macros' read time. The registers arrive as the clock report below gives.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  hs min_clock_tree_path  hs max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     1.961, 1.867            2.164, 2.073            1.184, 1.174            2.262, 2.173
-   clk_core  fast     0.826, 0.814            0.950, 0.928            0.553, 0.555            0.984, 0.960
-   clk_cap   slow     1.505, 1.439            1.611, 1.565            1.596, 1.541            1.689, 1.604
-   clk_cap   fast     0.648, 0.628            0.698, 0.690            0.689, 0.668            0.728, 0.723
+   clk_core  slow     2.001, 1.894            2.167, 2.102            1.136, 1.129            2.289, 2.147
+   clk_core  fast     0.833, 0.803            0.945, 0.920            0.533, 0.537            0.998, 0.970
+   clk_cap   slow     1.560, 1.491            1.644, 1.598            1.577, 1.510            1.665, 1.617
+   clk_cap   fast     0.665, 0.642            0.708, 0.700            0.680, 0.658            0.714, 0.705
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of hs-7 gives a clk_core mean insertion of 2.250 ns
-(slow) and 0.889 ns (fast) at the registers, with a skew of 0.279 and
-0.130 ns and a port register spread of 0.112 and 0.042 ns. As in the
+The clock report gives a clk_core mean insertion of 2.278 ns (slow)
+and 0.897 ns (fast) at the registers, with a skew of 0.316 and 0.121 ns
+and a port register spread of 0.069 and 0.046 ns. As in the
 derivative, each clock pin drives one sg13g2_buf_8 beside it. The clock
-pins present 9.3 fF (clk_core) and 9.2 fF (clk_cap) at the slow corner,
-and the data, reset and test inputs at most 6.3 fF (``cap_in_data[33]``).
+pins present 9.5 fF (clk_core) and 9.2 fF (clk_cap) at the slow corner,
+and the data, reset and test inputs at most 6.0 fF (``cap_in_data[9]``).
 Each data, reset and scan input drives one sg13g2_buf_1 at its pin, and
 ``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 85.6 mW, against
-the derivative's 72.7 mW at 120 MHz and A's 105.5 mW. The SRAMs grow
-by the ratio of the clocks (1.17), the clock buffers, registers and
-data logic by 1.18 and the clock gates by 1.23, while the hold buffers
-take less. The split by group follows (``make power-groups-lp`` and
-``make power-groups-hs``, sign-off's power check alone on each final
-database).
+Power in the workload run at the typical corner is 85.8 mW, against
+the derivative's 72.8 mW at 120 MHz and A's 107.2 mW. The SRAMs and the
+data logic grow by the ratio of the clocks (1.17), the registers by
+1.18, the clock buffers by 1.20 and the clock gates by 1.24, while the
+hold buffers take less. The split by group, made as in section 12,
+follows.
 
 .. table:: Power by group, workload run, typical corner (mW)
 
    ===========================  ======  ======
-   Group                        lp-5    hs-7
+   Group                        lp      hs
    ===========================  ======  ======
-   Clock buffers, all levels     17.87   21.06
-   Clock gates                    2.14    2.63
-   Registers                     35.02   41.38
+   Clock buffers, all levels     17.54   21.00
+   Clock gates                    2.14    2.65
+   Registers                     35.21   41.64
    SRAMs                          6.79    7.92
-   Hold buffers                   0.47    0.29
-   Data logic                    10.41   12.29
-   Total                         72.69   85.57
+   Hold buffers                   0.49    0.20
+   Data logic                    10.60   12.37
+   Total                         72.77   85.77
    ===========================  ======  ======
 
 What differs from the derivative at the boundary: the clk_core period,
 the clock-tree arcs, the input capacitances and the port slacks of the
 views. The pins, supply pins among them, equal A's LEF (401 pins, as the
-pin check of hs-7's sign-off finds), and the function is B's.
+pin check after sign-off finds), and the function is B's.
 
 14. Compact derivative
 ======================
@@ -454,11 +453,12 @@ pin check of hs-7's sign-off finds), and the function is B's.
 the low-power derivative in a smaller die, for a chip whose floorplan
 gives the block a smaller slot. Its layout, abstract and views are its
 own (views/sa). The compact derivative's figures below come from the
-final database and sign-off of run sa-4 (runs/sa-4.rst). The run comes
-from the working copy, not from a clean clone, so it is not a release.
-Its sign-off ends in SIGNOFF OPEN with only the size check open (72,736
-logic cells against at most 49,500), and every other check that applies
-passes.
+final database and sign-off of run sa-7 (runs/sa-7.rst), which ran the
+last repairs and the later stages on the third ECO round of run sa-5
+(runs/sa-5.rst). The run comes from the working copy, not from a clean
+clone, so it is not a release. Its sign-off ends in SIGNOFF OPEN with
+only the size check open (73,580 logic cells against at most 49,500),
+and every other check that applies passes.
 
 The die is 2,792.16 x 1,394.82 um (3,894,561 um2), 21.5% smaller than
 A's 3,124.80 x 1,587.60 um. The slot must give that outline and the
@@ -484,7 +484,7 @@ and south), 0.8 x 0.2 um, as A's. The supply pins are the TopMetal2
 straps, 74.30 um apart and 13.6 um inside the core on every side (54
 shapes for VDD, 57 for VSS, as sign-off's IR check reads them), and the
 TopMetal1 straps below them are 74.37 um apart. Static IR drop is
-0.196% (2.36 mV) of 1.2 V with the supplies at those pins.
+0.139% (1.67 mV) of 1.2 V with the supplies at those pins.
 
 The chip balances its clock tree against these views. The clock-tree
 arcs of the low-power derivative's and the compact derivative's views
@@ -495,37 +495,36 @@ at the clock pins are given below, rise and fall.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   lp min_clock_tree_path  lp max_clock_tree_path  sa min_clock_tree_path  sa max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     1.961, 1.867            2.164, 2.073            1.951, 1.843            2.110, 2.035
-   clk_core  fast     0.826, 0.814            0.950, 0.928            0.834, 0.808            0.927, 0.908
-   clk_cap   slow     1.505, 1.439            1.611, 1.565            1.491, 1.435            1.577, 1.506
-   clk_cap   fast     0.648, 0.628            0.698, 0.690            0.643, 0.629            0.679, 0.662
+   clk_core  slow     2.001, 1.894            2.167, 2.102            1.938, 1.825            2.128, 2.050
+   clk_core  fast     0.833, 0.803            0.945, 0.920            0.804, 0.791            0.914, 0.897
+   clk_cap   slow     1.560, 1.491            1.644, 1.598            1.469, 1.409            1.580, 1.503
+   clk_cap   fast     0.665, 0.642            0.708, 0.700            0.629, 0.611            0.661, 0.640
    ========  =======  ======================  ======================  ======================  ======================
 
-The clock report of sa-4 gives a clk_core mean insertion of 2.154 ns
-(slow) and 0.845 ns (fast) at the registers, with a skew of 0.167 and
-0.088 ns and a port register spread of 0.048 and 0.024 ns. Each clock
-pin drives one sg13g2_buf_8 beside it. The clock pins present at most
-9.1 fF at the slow corner, and the data, reset and test inputs at most
-5.5 fF. Each data, reset and scan input drives one sg13g2_buf_1 at its
-pin, and ``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
+The clock report gives a clk_core mean insertion of 2.147 ns (slow)
+and 0.837 ns (fast) at the registers, with a skew of 0.200 and 0.105 ns
+and a port register spread of 0.070 and 0.045 ns. Each clock pin drives
+one sg13g2_buf_8 beside it. The clock pins present 9.1 fF each at the
+slow corner, and the data, reset and test inputs at most 5.5 fF. Each
+data, reset and scan input drives one sg13g2_buf_1 at its pin, and
+``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
 
-Power in the workload run at the typical corner is 68.6 mW, against
-the derivative's 72.7 mW. The split by group follows
-(``make power-groups-lp`` and ``make power-groups-sa``, sign-off's
-power check alone on each final database).
+Power in the workload run at the typical corner is 69.1 mW, against
+the derivative's 72.8 mW. The split by group, made as in section 12,
+follows.
 
 .. table:: Power by group, workload run, typical corner (mW)
 
    ===========================  ======  ======
-   Group                        lp-5    sa-4
+   Group                        lp      sa
    ===========================  ======  ======
-   Clock buffers, all levels     17.87   15.98
-   Clock gates                    2.14    1.84
-   Registers                     35.02   33.72
+   Clock buffers, all levels     17.54   16.04
+   Clock gates                    2.14    1.88
+   Registers                     35.21   33.99
    SRAMs                          6.79    6.79
-   Hold buffers                   0.47    0.57
-   Data logic                    10.41    9.74
-   Total                         72.69   68.65
+   Hold buffers                   0.49    0.57
+   Data logic                    10.60    9.82
+   Total                         72.77   69.08
    ===========================  ======  ======
 
 The clock buffers and the data logic take less power than the
@@ -539,14 +538,13 @@ the port slacks of the views. The function is B's.
 ========================================
 
 ``bahia_cfar-sa-c`` is a metal-only change of the compact derivative's
-layout of run sa-4 (section 14), laid out in run sa-c-3
-(runs/sa-c-3.rst) in the working copy, so it is not a release. That
-layout misses the setup goal of 0.40 ns (+0.354 ns at the slow corner),
-so the C stepping is not signed off, and the views below describe it
-as it stands. It keeps
-every port, pin, the outline, the placement, the clock tree and every
-layer below Metal1, so the slot, the pin windows and the supply pins of
-section 14 apply unchanged, and its clock-tree arcs lie within 5 ps of
+layout of section 14, laid out in run sa-c-7 (runs/sa-c-7.rst) in the
+working copy, so it is not a release. Its sign-off ends in SIGNOFF OPEN
+with only the size check open (73,841 logic cells against at most
+49,500), and every other check that applies passes. It keeps every
+port, pin, the outline, the placement, the clock tree and every layer
+below Metal1, so the slot, the pin windows and the supply pins of
+section 14 apply unchanged, and its clock-tree arcs lie within 1 ps of
 that section's. Its abstract (views/sa_c) equals the compact
 derivative's LEF, and its SDC files equal the compact derivative's.
 
@@ -593,19 +591,22 @@ The C stepping's Liberty views (views/sa_c) are written from its own
 final database, one corner a session, with the compact derivative's
 views as the reference for the port registers. Its LEF and SDC files
 equal the compact derivative's. Its Liberty differs from the compact
-derivative's by a few picoseconds, where the changed wires run beside
-other nets, as listed below (largest difference of any value).
+derivative's where the changed wires load or run beside the ports'
+nets, as listed below (largest difference of any value). The status
+write decode loads the ingress data nets, so the ingress inputs move
+most.
 
 .. table:: Liberty of the C stepping against the compact derivative
 
    ===================================  ===========  ===========
    Pins                                 Slow corner  Fast corner
    ===================================  ===========  ===========
-   ``clk_core`` clock-tree arcs         4.5 ps       1.7 ps
-   ``m_axis_*`` and ``scan_out[*]``     4.0 ps       2.8 ps
-   ``scan_in[*]``                       3.1 ps       1.4 ps
-   ``s_axis_*``                         2.2 ps       1.1 ps
-   Every other pin                      1.5 ps       0.9 ps
+   ``s_axis_tdata[36]``                 24.5 ps      7.1 ps
+   ``s_axis_tready``                    11.3 ps      3.6 ps
+   ``s_axis_tdata[24]``                 9.5 ps       2.9 ps
+   ``cap_out_valid``                    5.0 ps       1.9 ps
+   ``clk_core`` clock-tree arcs         0.9 ps       0.3 ps
+   Every other pin                      3.2 ps       1.0 ps
    ===================================  ===========  ===========
 
 A chip that timed its interfaces against the compact derivative's

@@ -271,9 +271,11 @@ repair, and about 0.03 mm2 of spare cells, so a core of about 3.32 mm2,
 or 2,575 x 1,288 um. The first synthesis replaced the estimate. The
 floorplan stage takes the synthesized cell area, adds the growth of scan
 replacement and the spare groups, and sizes the core at 52% with the
-macros. At ``REF_CELLS`` = 6 this gives a core of 3,084.48 x 1,542.24 um
+macros. At ``REF_CELLS`` = 6 this gave a core of 3,084.48 x 1,542.24 um
 inside a die of 3,124.80 x 1,587.60 um (4,960,932 um2, section 10). The
-outline is frozen with the RTL (section 12).
+outline is frozen with the RTL (section 12), so the floorplan stage now
+takes that core as given (``CORE_SIZE``) and the utilization follows
+from the netlist, 52.5% at the current RTL.
 
 6.2 Macros
 ----------
@@ -402,8 +404,8 @@ first and sg13g2_antennanp diodes where a jumper does not suffice, at a
 ratio margin of 30%. The rows are filled with plain fill cells before
 detailed routing, since the kit's decap cells break rule M1.b. Density
 fill for Activ, GatPoly, Metal1 to Metal5 and both top metals is added
-to the GDS in the block's top cell, where room allows (route-7's fill
-places no GatPoly shape).
+to the GDS in the block's top cell, where room allows (the fill places
+no GatPoly shape).
 
 Nets that detailed routing leaves over the antenna ratio get diodes
 alone, in up to three rounds, since jumpers would cut wires that the
@@ -432,42 +434,44 @@ block, macros by their Liberty, in every mode and corner.
 10. Measured figures
 ====================
 
-The figures below were measured in run release-1.0, a clean rebuild of
-the RTL with the change of section 12 through A's sign-off, whose
-sign-off run ended in SIGNOFF PASS. Its final database equals that of
-run route-6. Each figure names its source. Timing of the routed block
-comes from the sign-off run, with parasitics extracted at every corner.
-The run is recorded in runs/release-1.0.rst.
+The figures below were measured in run route-9 on the current RTL. It
+repeated the ECO stage of run route-8, with one SRAM output buffered,
+and the stages after it, so the synthesis and floorplan figures are
+route-8's. Both runs were made in the working copy and are not
+releases. The sign-off run ends in SIGNOFF OPEN, with only the size
+check open. Each figure names its source, and timing of the routed
+block comes from the sign-off run, with parasitics extracted at every
+corner. The runs are recorded in runs/route-8.rst and runs/route-9.rst.
 
-.. table:: Measured figures of release-1.0
+.. table:: Measured figures of route-9
 
    ==================================  ======================  ==========================  ==========================
    Figure                              Plan                    Measured                    Source
    ==================================  ======================  ==========================  ==========================
-   ``REF_CELLS``                       8                       6                           sizing-r6
-   Logic cells at synthesis            about 33,000            72,740                      synthesis
-   Flip-flops                          \-                      16,073                      synthesis
-   Cell area at synthesis, no buffers  \-                      1.313 mm2                   route-3 synthesis
+   ``REF_CELLS``                       8                       6                           RTL default
+   Logic cells at synthesis            about 33,000            73,588                      synthesis
+   Flip-flops                          \-                      16,333                      synthesis
+   Cell area at synthesis, no buffers  \-                      1.330 mm2                   synthesis
    Macro area                          0.736 mm2               0.736 mm2                   sign-off
    Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      sign-off
    Die                                 \-                      3,124.80 x 1,587.60 um      sign-off
-   Utilization at floorplan            52%                     52.0%                       floorplan stage
-   Utilization routed, no row fill     \-                      60.0%                       sign-off
-   Spare groups and area               about 2.9%              496 groups, 3.47%           floorplan check
+   Utilization at floorplan            52%                     52.5%                       floorplan stage
+   Utilization routed, no row fill     \-                      60.8%                       sign-off
+   Spare groups and area               about 2.9%              496 groups, 3.41%           floorplan check
    Shot period                         520 cycles at R = 6     520 cycles                  sign-off bench
    Shot latency, workload run          at most 1,000 cycles    470 cycles                  sign-off bench
-   Shot latency, worst case            at most 1,000 cycles    770 cycles                  route-7 sign-off bench
-   clk_core setup WNS                  met                     +0.421 ns                   sign-off
+   Shot latency, worst case            at most 1,000 cycles    770 cycles                  sign-off bench
+   clk_core setup WNS                  met                     +0.382 ns                   sign-off
    clk_cap setup WNS                   met                     met                         sign-off
-   Hold WNS                            met                     +0.061 ns                   sign-off
-   Removal WNS                         met                     +0.161 ns                   sign-off
-   Clock insertion, clk_core           \-                      3.26 ns slow, 1.32 ns fast  clock report
-   Clock skew, clk_core, slow          \-                      0.727 ns                    clock report
-   Port register spread, clk_core      \-                      0.247 ns                    clock report
-   Masker write data reserve           at least 0.6 ns         3.255 ns                    path report
-   Masker FIFO input reserve           at least 0.6 ns         3.278 ns                    path report
-   Static IR drop, worst rail          at most 3%              0.127%                      sign-off
-   Power, workload run, typical        \-                      105.4 mW                    sign-off
+   Hold WNS                            met                     +0.065 ns                   sign-off
+   Removal WNS                         met                     +0.150 ns                   sign-off
+   Clock insertion, clk_core           \-                      3.33 ns slow, 1.34 ns fast  clock report
+   Clock skew, clk_core, slow          \-                      0.807 ns                    clock report
+   Port register spread, clk_core      \-                      0.100 ns                    clock report
+   Masker write data reserve           at least 0.6 ns         3.426 ns                    path report
+   Masker FIFO input reserve           at least 0.6 ns         3.230 ns                    path report
+   Static IR drop, worst rail          at most 3%              0.154%                      sign-off
+   Power, workload run, typical        \-                      107.2 mW                    sign-off
    ==================================  ======================  ==========================  ==========================
 
 The cell count is 2.2 times the plan's figure at every legal value of
@@ -477,8 +481,7 @@ with the register stages that placed timing called for, make up most
 of it. The shot period and the first latency come from the bench's
 workload run. The worst-case latency comes from the masking run's shots
 of section 3.2, offered one per 1,024 cycles with every re-run CUT a
-detection, in the sign-off bench of run route-7 on the RTL with the
-masking corrections (``bench_max_latency_cycles``).
+detection, in the sign-off bench (``bench_max_latency_cycles``).
 The reserves and the clock figures are from the project's path and
 clock reports on the final database, with each corner's scaled
 extraction.
@@ -494,7 +497,10 @@ spare gates per lane. A
 sticky bit per channel is set by an end-of-shot word whose strong count
 is 3 and is returned in bit 15 of that channel's end-of-shot words. It
 needs a spare flop, two gates and a MUX2 per lane, and the flop's reset
-pin joins the core reset. Because both changes add logic to a lane
+pin joins the core reset. A count, load or end signal whose nearest
+carrier lies more than 200 um from the lane's spare group reaches it
+through spare inverters spaced at most 200 um apart, so that no long new
+wire ends on a single gate input. Because both changes add logic to a lane
 path, A keeps at least 0.6 ns of setup slack on the masker write data
 and on the masker FIFO input. Bit 15 of the end-of-shot word already
 has its FIFO storage and egress path, because it sits on an amplitude

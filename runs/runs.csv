@@ -72,3 +72,7 @@ route-9,2026-12-28,0acb91e,6_final,0.382,0.000,2.137,0.065,0,0,2154818,60.8,"A: 
 eco-b-3,2026-12-28,d704352,b_2_route,,,,,,0,,,"B on route-9: trace reads lane 1's o21ai count select by its function (one count bit through a spare inverter); 226 nets rewired; route 16 then 0 markers but 1 antenna net (_032473_, load-end tap about 600 um from its driver, Metal3 about 292 against 200); stopped; not laid out (eco-b-3.rst)"
 lp-6,2026-12-28,de0cab3,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"bahia_cfar-lp with the pass-2 target rule: 73580 logic cells; SIGNOFF OPEN (29 passed, size open; goals pass); power 72.8 mW; skew 0.165 ns (sign-off); own checks pass; working copy (lp-6.rst)"
 sa-6,2026-12-28,524f971,6_final,0.296,0.000,2.594,0.081,0,0,1820100,,"bahia_cfar-sa: sa-5's last repairs again with setup sizing on the third round's extraction (fanout41489 buf_1 to buf_2); SIGNOFF FAIL on the setup goal (0.296 ns, at least 0.40) with size open; 28 passed; power 69.1 mW; working copy (sa-6.rst)"
+sa-7,2026-12-28,f4cef97,6_final,0.500,0.000,2.594,0.081,0,0,1820110,67.4,"bahia_cfar-sa: sa-5's last repairs again with the setup margin at 0.50 ns (3 cells sized up); SIGNOFF OPEN (29 passed, size open; goals pass); setup +0.500 ns; power 69.1 mW; skew 0.190 ns (sign-off), 0.200 ns (clock report); own checks pass; working copy (sa-7.rst)"
+eco-b-4,2026-12-28,f4cef97,b_3_splice,,,,,,0,,,"B on route-9 with far taps through spare inverters at most 250 um apart: 20 inverters on nine taps; route 23, 2, 0 markers and 0 antenna nets; 278 nets changed, 0 of 5767 clock nets; stopped before sign-off when the segment was set to C's 200 um antenna bound (eco-b-4.rst)"
+lp-7,2026-12-28,f4cef97,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"bahia_cfar-lp: lp-6's last repairs again with setup sizing at 0.50 ns: 0 cells resized; final database equal to lp-6's byte for byte, so lp-6's sign-off stands; working copy (lp-7.rst)"
+sa-c-7,2026-12-28,f4cef97,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"bahia_cfar-sa-c on sa-7 with the crossing pass at the flow's settings: 85 spares, both route passes 0 markers and 0 antenna nets; 216 nets changed, 0 of 4362 clock nets; SIGNOFF OPEN (30 passed, size open; goals pass); crossing wire 9.3% on Metal4 and Metal5; own checks pass; working copy (sa-c-7.rst)"

@@ -61,31 +61,31 @@ bahia_cfar-lp,timed_endpoints,107951
 bahia_cfar-lp,wire_length_um,5.90325e+06
 bahia_cfar-sa,bench_latency_cycles,470
 bahia_cfar-sa,bench_shot_cycles,520
-bahia_cfar-sa,cell_area_um2,1.8201e+06
+bahia_cfar-sa,cell_area_um2,1.82011e+06
 bahia_cfar-sa,core_area_um2,3.79179e+06
 bahia_cfar-sa,die_area_um2,3.89456e+06
 bahia_cfar-sa,excepted_endpoints,12
 bahia_cfar-sa,exceptions,9
-bahia_cfar-sa,hold_slack_ns,0.081293
+bahia_cfar-sa,hold_slack_ns,0.081136
 bahia_cfar-sa,max_delays_ns,18.333
 bahia_cfar-sa,period_ns,8.333
-bahia_cfar-sa,power_mw,69.0822
-bahia_cfar-sa,setup_slack_ns,0.296033
+bahia_cfar-sa,power_mw,69.0825
+bahia_cfar-sa,setup_slack_ns,0.499855
 bahia_cfar-sa,synth_cells,149683
 bahia_cfar-sa,timed_endpoints,106382
 bahia_cfar-sa,wire_length_um,5.05278e+06
 bahia_cfar-sa-c,bench_latency_cycles,470
 bahia_cfar-sa-c,bench_shot_cycles,520
-bahia_cfar-sa-c,cell_area_um2,1.79505e+06
+bahia_cfar-sa-c,cell_area_um2,1.82011e+06
 bahia_cfar-sa-c,core_area_um2,3.79179e+06
 bahia_cfar-sa-c,die_area_um2,3.89456e+06
 bahia_cfar-sa-c,excepted_endpoints,12
 bahia_cfar-sa-c,exceptions,9
-bahia_cfar-sa-c,hold_slack_ns,0.080248
+bahia_cfar-sa-c,hold_slack_ns,0.081293
 bahia_cfar-sa-c,max_delays_ns,18.333
 bahia_cfar-sa-c,period_ns,8.333
-bahia_cfar-sa-c,power_mw,68.6743
-bahia_cfar-sa-c,setup_slack_ns,0.353529
-bahia_cfar-sa-c,synth_cells,148535
-bahia_cfar-sa-c,timed_endpoints,104786
-bahia_cfar-sa-c,wire_length_um,4.94892e+06
+bahia_cfar-sa-c,power_mw,69.1286
+bahia_cfar-sa-c,setup_slack_ns,0.462482
+bahia_cfar-sa-c,synth_cells,150267
+bahia_cfar-sa-c,timed_endpoints,106394
+bahia_cfar-sa-c,wire_length_um,5.07086e+06

@@ -11,6 +11,10 @@ set listing [open $::env(NETS_LIST) r]
 set names [split [string trim [read $listing]] \n]
 close $listing
 
+set listing [open $::env(NETS_CROSSING) r]
+set crossing [split [string trim [read $listing]] \n]
+close $listing
+
 set path_codes  [lmap name {PATH JUNCTION SHORT VWIRE} { set odb::dbWireDecoder_$name }]
 set point_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 
@@ -21,6 +25,7 @@ proc value_of {table key} {
 set report [open $::env(NETS_REPORT) w]
 puts $report [format "%-44s %4s %s %9s %7s" net pins [join [lmap layer [lrange $layers 0 4] { format %8s $layer }] ""] total upper]
 set totals {}
+set crossing_totals {}
 set missing 0
 foreach name $names {
   set net [$block findNet $name]
@@ -66,13 +71,20 @@ foreach name $names {
     set total [expr {$total + $value}]
     if {$layer in {Metal4 Metal5}} { set upper [expr {$upper + $value}] }
     dict set totals $layer [expr {[value_of $totals $layer] + $value}]
+    if {$name in $crossing} {
+      dict set crossing_totals $layer [expr {[value_of $crossing_totals $layer] + $value}]
+    }
   }
   puts $report [format "%-44s %4d %s %9.1f %6.0f%%" [string map {\\ ""} $name] $pins $columns $total \
     [expr {$total > 0 ? 100.0 * $upper / $total : 0}]]
 }
-set all [tcl::mathop::+ {*}[dict values $totals]]
-puts $report [format "%-44s %4s %s %9.1f" "all changed nets" "" \
-  [join [lmap layer [lrange $layers 0 4] { format %8.1f [value_of $totals $layer] }] ""] $all]
+foreach {label table} [list "crossing nets" $crossing_totals "all changed nets" $totals] {
+  set all [tcl::mathop::+ 0.0 {*}[dict values $table]]
+  set upper [expr {[value_of $table Metal4] + [value_of $table Metal5]}]
+  puts $report [format "%-44s %4s %s %9.1f %6.1f%%" $label "" \
+    [join [lmap layer [lrange $layers 0 4] { format %8.1f [value_of $table $layer] }] ""] $all \
+    [expr {$all > 0 ? 100.0 * $upper / $all : 0}]]
+}
 close $report
 puts [exec cat $::env(NETS_REPORT)]
 if {$missing} {

@@ -215,7 +215,8 @@ signoff-sa-c: sa-c-links sa-c-synth sa-c-final sa-c-gds sa-c-views sa-c-picture
 # --------------------------------------------------------------
 
 sa-c-nets: $(SA_C_FLOW)/6_final.odb
-	NETS_ODB=$< NETS_LIST=$(SA_C_WORK)/c_changed_nets.txt NETS_REPORT=$(SA_C_FLOW)/reports/c_4_nets.rpt \
+	NETS_ODB=$< NETS_LIST=$(SA_C_WORK)/c_changed_nets.txt NETS_CROSSING=$(SA_C_WORK)/c_crossing_nets.txt \
+	  NETS_REPORT=$(SA_C_FLOW)/reports/c_4_nets.rpt \
 	  openroad -no_init -exit -threads 2 sa_c/changed_nets.tcl > $(SA_C_FLOW)/logs/c_4_nets.log 2>&1 \
 	  || { tail -5 $(SA_C_FLOW)/logs/c_4_nets.log; exit 1; }
 	cat $(SA_C_FLOW)/reports/c_4_nets.rpt

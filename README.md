@@ -39,17 +39,14 @@ has 73,588 logic cells against at most 49,500, 2.2 times the planned
 | Design | Run | State |
 |---|---|---|
 | A, bahia_cfar | route-9 (runs/route-8.rst, runs/route-9.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; setup +0.382 ns, hold +0.065 ns, power 107.2 mW, skew 0.769 ns (sign-off); own checks pass |
-| B, bahia_cfar-b | eco-b-3 (runs/eco-b-3.rst) | metal-only ECO of route-9 stopped in its route on one antenna net (a rewired tap about 600 um from its driver); not laid out on route-9 |
-| Compact derivative, bahia_cfar-sa | sa-6 (runs/sa-5.rst, runs/sa-6.rst) | laid out; sa-5 missed setup by 0.300 ns at six ingress endpoints, and sa-6's last repairs sized one buffer up, for +0.296 ns at the final extraction; `make signoff-sa` SIGNOFF FAIL on the setup goal (+0.296 ns, at least 0.40) with size open, since the last repairs' margin (0.25 ns) is below that goal |
+| B, bahia_cfar-b | eco-b-5 (runs/eco-b-5.rst) | B_STATE |
+| Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
 | Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass |
-| Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass |
-| C stepping, bahia_cfar-sa-c | sa-c-6 (runs/sa-c-6.rst) | metal-only ECO of sa-5 stopped before routing on sa-5's failing ingress path |
+| Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
+| C stepping, bahia_cfar-sa-c | sa-c-7 (runs/sa-c-7.rst) | C_STATE |
 
-The runs of the RTL before commit de0cab3, route-7 with its B ECO
-eco-b-2, sa-4, hs-7, lp-5 and the C stepping's sa-c-3, ran at commit
-284b33f or earlier, where their scripts and records stand. views/b
-and views/sa_c still hold the views of eco-b-2 and sa-c-3, and views/sa
-holds sa-6's.
+views/, views/b, views/lp, views/hs, views/sa and views/sa_c hold the
+views of these runs.
 
 Releases 1.0 to 1.3 (runs/release-1.0.rst to runs/release-1.3.rst) are
 of the design before the corrections and carry both defects. Their
@@ -57,7 +54,7 @@ scripts and checks run at their release commits 384d165, 524c3ee,
 0a7aed9 and d5fe65d, and the C stepping of run sa-c-1 at a65a5ab.
 
 The figures of A below are from route-9 and its synthesis and
-floorplan in route-8, and those of B from eco-b-2 on route-7. The
+floorplan in route-8, and those of B from eco-b-5 on route-9. The
 block ships as stepping A and as stepping B, a
 metal-only ECO of A with two egress changes (interface specification,
 section 9).
@@ -139,14 +136,13 @@ Open:
 - The size check: 73,588 logic cells against at most 49,500 at every
   legal `REF_CELLS` value (signoff/pending, plan section 10).
 - The clk_core skew target of 0.40 ns is not met (0.769 ns in route-9's
-  sign-off, 0.568 ns in route-7's, 0.727 ns in release-1.0), and the
-  hold buffer count is higher than route-3's (1,179 in route-8's and
-  route-9's ECO against 661); what limits both is in runs/route-6.rst.
-- B is not laid out on route-9: its ECO stopped in the route on one
-  antenna net (runs/eco-b-3.rst). The C stepping's ECO stopped on
-  sa-5's setup miss (runs/sa-c-6.rst) and has not run on sa-6.
+  sign-off), and the hold buffer count is higher than route-3's (1,179
+  in route-9's ECO against 661); what limits both is in runs/route-6.rst.
 - No design of the pass-2 rule has come from a release run on a clean
-  clone, and no release target lists their inputs yet.
+  clone, and no release target lists their inputs yet. A's flow from
+  synthesis to its views took 3 h 20 min in route-8, beside other
+  flows, so a release of A and B (`make release`) with its four
+  sign-off runs needs about five hours.
 - Synthesis merges the hub's and the four lanes' reset synchronizer
   stages into one register (runs/sizing.rst), so one register drives
   about 15,000 reset pins where the plan (section 5) has one stage per
@@ -160,116 +156,117 @@ Open:
 - In the clock report, SRAM group and clock gate names overflow the name
   column, and gate names keep the netlist's escape backslashes.
 
-## Low-power derivative bahia_cfar-lp (release 1.1, before the masking corrections)
+## Low-power derivative bahia_cfar-lp
 
 `bahia_cfar-lp` has the B stepping's function, A's outline, pins and
 limits, and a layout of its own with a clock network built by script
 (plan, section 13), in lp/ and build/lp, apart from A's and B's stage
-inputs.
-Its figures come from release-1.1 (runs/release-1.1.rst): one
-uninterrupted `make release-1.1 CORES=12` on a clean clone of commit
-524c3ee with an empty HOME, 2 h 54 min, exit status 0. It built the
-derivative from synthesis to GDS, views and pictures, and beside it A's
-final database and B's ECO, which `make release-databases` found equal
-to release 1.0's. The derivative's final database equals run lp-3's
-byte for byte (runs/lp-3.rst), and its views and pictures equal the
-committed ones, so lp-3's stage figures stand for it.
+inputs. Release 1.1 (runs/release-1.1.rst) is a layout of the RTL
+before the masking corrections.
 
-**`make signoff-lp` ends in SIGNOFF PASS** (29 checks passed; lock read
-N/A, since the clone had no locked limits beside it until the next
-step), and its own checks pass: scan flush, reset check, floorplan
-check, path report, clock report and pin check. **Release bars:
-`signoff run signoff/bahia_cfar_lp.toml --release` ends in SIGNOFF PASS
-(31 checks passed, lock and record among them)** and lists no check as
-not run.
+The figures below come from run lp-6 (runs/lp-6.rst), a working-copy
+run and not a release, laid out from synthesis on B's patched tree of
+commit de0cab3. Run lp-7 (runs/lp-7.rst) ran the last repairs and the
+later stages again with the current scripts and rebuilt the same final
+database byte for byte, with views equal to the committed ones.
 
-| Target | Specification | release-1.1 (= lp-3) | lp-1 | A, release 1.0 |
-|---|---|---|---|---|
-| Power, workload run, typical corner | at most 84 mW | 72.9 mW (clock network 20.1) | 71.7 mW (19.1) | 105.4 mW (51.8) |
-| clk_core setup, slow corner | at least +0.40 ns | +0.487 ns | +0.626 ns | +0.421 ns |
-| Hold, every mode, fast corner | at least +0.030 ns | +0.080 ns | +0.080 ns | +0.061 ns |
-| clk_core skew, slow corner | at most 0.40 ns | 0.305 ns (sign-off 0.291) | 0.552 ns (0.525), not met | 0.727 ns |
-| clk_core mean insertion, slow corner | at most 2.2 ns | 2.174 ns | 2.131 ns | 3.26 ns |
-| Hold buffers, tree stage and ECO | fewer than 1,000 | 684 and 2 delay cells | 983 | 3,404 |
-| Clock fanout | at most 8 at every driver | 8 (sign-off) | 8 | met |
-| Clock slew at the registers, typical corner | at most 150 ps (sign-off) | 124 ps | 147 ps | met |
-| Clock pins | sg13g2_buf_8 within 10 um, at most 20 fF | 9.3 and 9.1 fF | 9.3 and 9.1 fF | 128.9 and 113.3 fF |
-| Data and reset inputs | one cell within 20 um, at most 10 fF | at most 5.3 fF; 14.32 um at placement (lp-2) | cap_in up to 21.5 fF, not met | up to 187.5 fF |
-| Pins and outline | A's | 401 pins equal to A's LEF | supply straps 13.44 um off, not met | \- |
-| IR drop, DRC, LVS, spares, scan | as A | pass; 512 spare groups, 3.99%; 8 chains flush | pass | pass |
+**`make signoff-lp` ends in SIGNOFF OPEN** with 29 checks passed and
+only the size check open (73,580 logic cells against at most 49,500),
+and every goal passes. The project's own checks pass: scan flush of the
+8 chains, reset check, floorplan check, path report, clock report and
+pin check.
 
-The run records say what each run changed and found: runs/lp-1.rst
-(first layout, release 1.0's power split), runs/lp-2.rst (the tree
-balanced again on the routed extraction) and runs/lp-3.rst. The three
-attempts at the skew target were lp-1's sizing on wire estimates
-(0.525 ns in sign-off), lp-2's sizing on the routed extraction
-(0.456 ns in the clock report) and lp-3's, with delay cells for the
-earliest groups, three trunk stages and the repair stage (0.291 ns).
+The derivative's targets and the layout's figures are listed below.
+Skew and insertion are those of the clock report, with sign-off's
+figure in parentheses.
 
-Open: none of the derivative's targets. What the passes leave out is
-in runs/release-1.1.rst: the kit's extra DRC rules, DRC and LVS inside
-the SRAMs, 33 compare points of the RTL-to-netlist check that rest on
-random cycles, and glitch power. The repair stage's clock slew bound
-(0.20 ns at the slow corner) is set from lp-3's pins against
-sign-off's 150 ps typical bound; the flow does not time the typical
-corner itself.
+| Target | Specification | lp-6 |
+|---|---|---|
+| Power, workload run, typical corner | at most 84 mW | 72.8 mW (clock network 19.7) |
+| clk_core setup, slow corner | at least +0.40 ns | +0.549 ns |
+| Hold, every mode, fast corner | at least +0.030 ns | +0.075 ns |
+| clk_core skew, slow corner | at most 0.40 ns | 0.174 ns (0.165) |
+| clk_core mean insertion, slow corner | at most 2.2 ns | 2.214 ns, not met (2.108) |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 719 and 2 delay cells |
+| Clock fanout | at most 8 at every driver | no driver over 8 |
+| Clock slew at the registers, typical corner | at most 150 ps (sign-off) | 127.6 ps |
+| Clock pins | sg13g2_buf_8 within 10 um, at most 20 fF | 9.3 and 9.1 fF, buffer distance not measured in lp-6 |
+| Data and reset inputs | one cell within 20 um, at most 10 fF | at most 6.0 fF (`cap_in_data[9]`), distance not measured in lp-6 |
+| Pins and outline | A's | 401 pins equal to A's LEF |
+| IR drop, DRC, LVS, spares, scan | as A | 0.172% (2.07 mV), DRC and density clean, LVS passes, 512 spare groups with 3.94% of the cell area, 8 chains flush |
 
-## Speed grade bahia_cfar-hs (release 1.2, before the masking corrections)
+Open:
+
+- The clock report's mean clk_core insertion at the slow corner,
+  2.214 ns, is over the plan's 2.2 ns. Sign-off's mean arrival, without
+  the clock report's on-chip variation, is 2.108 ns.
+- What the passes leave out, from the sign-off run's notes: the kit's
+  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 51,026 compare
+  points of the RTL-to-netlist check that rest on random cycles, and
+  glitch power.
+- The last repairs make clock leaves stronger until their register
+  clock pins see at most 0.20 ns at the slow corner. That bound stands
+  in for sign-off's 150 ps at the typical corner, which the flow does
+  not time.
+
+## Speed grade bahia_cfar-hs
 
 `bahia_cfar-hs` runs clk_core at 140 MHz (7.143 ns) with B's function,
 the derivative's clock network and A's outline and pins (plan, section
 14). It has its own constraints, settings, RTL patches and scripts in
 hs/, its own build folder (build/hs) and its own limits
 (signoff/bahia_cfar_hs.limits.toml), and reads the derivative's and A's
-scripts that it does not change. Its figures come from
-release-1.2 (runs/release-1.2.rst): one uninterrupted `make release-1.2
-CORES=12` on a clean clone of commit 0a7aed9 with an empty HOME and the
-locked limits beside it, 3 h 02 min, which ran the speed grade's flow
-from synthesis to GDS, views and pictures beside the derivative's
-rebuild, then `make signoff-hs` and `signoff run --release`. The
-commits after 0a7aed9 change only this file, doc/ and runs/.
+scripts that it does not change. Five RTL patches on B's tree (hs/rtl)
+and the SRAM clock tap remove the causes of the endpoints that the
+census by path class (`make hs-census`, runs/hs-1.rst) found under the
+targets on the low-power derivative's database at 7.143 ns. Release 1.2
+(runs/release-1.2.rst) is a layout of the RTL before the masking
+corrections.
 
-**`make signoff-hs` ends in SIGNOFF PASS** (30 checks passed, the lock
-among them; frozen, levels, faults and record had nothing to judge), and
-its own checks pass: scan flush on all 8 chains, reset check, floorplan
-check, path report, clock report and pin check. **The release-bar run
-(`signoff run --release`) ends in SIGNOFF PASS** (31 checks passed) and
-lists no check as not run.
+The figures below come from run hs-8 (runs/hs-8.rst), a working-copy
+run and not a release, laid out from synthesis on the speed grade's
+patched tree of commit de0cab3.
 
-| Target | Specification | Release 1.2 | Derivative, release 1.1 |
-|---|---|---|---|
-| clk_core setup and recovery, slow corner, 7.143 ns, every mode | at least +0.15 ns | setup +0.274 ns, recovery +1.082 ns | -0.703 and -0.078 ns at 7.143 ns (census) |
-| Hold, removal and output hold, fast corner, every mode | at least +0.030 ns | hold +0.077 ns, removal +0.174 ns, output hold +0.130 ns | +0.080 ns hold at 8.333 ns |
-| Masker write data and FIFO input reserves | at least 0.6 ns | 1.989 and 2.434 ns | 2.654 and 3.856 ns at 8.333 ns |
-| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns, SRAM pins apart | 0.157 ns (sign-off 0.150) and 2.176 ns; the 17 SRAM pins 0.71 to 1.03 ns early | 0.305 and 2.174 ns |
-| Hold buffers, tree stage and ECO | fewer than 1,000 | 322 and 2 delay cells | 684 and 2 delay cells |
-| Power, workload run, typical corner | at most 100 mW | 85.0 mW (clock network 23.1) | 72.9 mW at 120 MHz |
-| Shot period and latency | at most 1,024 and 1,000 cycles | 520 and 470 cycles | 520 and 470 cycles |
-| Clock fanout and slew | 8 at every driver; 150 ps at typical | electrical passes; 123.7 ps | 124.2 ps |
-| Pins and pin capacitance | A's pins; clocks at most 20 fF, inputs at most 10 fF | 401 pins equal to A's LEF; 9.4 and 9.2 fF, inputs at most 5.5 fF | 9.3 and 9.1 fF, at most 5.3 fF |
-| Spares and scan | at least 2%, every cell within 100 um; 8 chains | 512 groups, 3.93%; 8 chains flush at 25 MHz | 512 groups, 3.99%; 8 chains |
-| IR drop, DRC, LVS, routing | at most 3% per rail; clean | 0.181%; DRC and density clean, LVS 11 of 11, 0 markers | 0.176%; clean |
-| Port skew | registers on port paths near the mean | 0.082 ns | 0.174 ns |
-| Bench, gate level, equivalence, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass (16 bench and 24 gate-level runs); 98.78% lines, 96.90% branches; 27 of 30 and 19 of 20 | pass |
+**`make signoff-hs` ends in SIGNOFF OPEN** with 29 checks passed and
+only the size check open (73,094 logic cells against at most 49,500),
+and every goal passes. The project's own checks pass: scan flush of the
+8 chains, reset check, floorplan check, path report, clock report and
+pin check.
 
-The census of failing endpoints by path class (`make hs-census`) found
-366 endpoints under the targets on the derivative's final database at
-7.143 ns and none on hs-2's, hs-4's and release 1.2's (runs/hs-1.rst,
-runs/hs-2.rst, runs/hs-4.rst, runs/release-1.2.rst). Five RTL patches
-on B's tree (hs/rtl) and the SRAM clock tap removed their causes; the
-rank update needed no redesign.
+The speed grade's targets and the layout's figures are listed below.
+Skew and insertion are those of the clock report, with sign-off's
+figure in parentheses.
+
+| Target | Specification | hs-8 |
+|---|---|---|
+| clk_core setup and recovery, slow corner, 7.143 ns, every mode | at least +0.15 ns | setup +0.433 ns, recovery +0.687 ns |
+| Hold, removal and output hold, fast corner, every mode | at least +0.030 ns | hold +0.080 ns, removal +0.257 ns, output hold +0.144 ns |
+| Masker write data and FIFO input reserves | at least 0.6 ns | 2.026 and 2.522 ns |
+| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns, SRAM pins apart | 0.316 ns (0.301) and 2.278 ns, not met (2.169), with the 17 SRAM pins 0.765 to 1.062 ns early |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 356 and 4 delay cells |
+| Power, workload run, typical corner | at most 100 mW | 85.8 mW (clock network 23.6) |
+| Shot period and latency | at most 1,024 and 1,000 cycles | 520 cycles, latency 770 cycles worst and 470 in the workload run |
+| Clock fanout and slew | 8 at every driver; 150 ps at typical | no driver over 8, 127.1 ps |
+| Pins and pin capacitance | A's pins; clocks at most 20 fF, inputs at most 10 fF | 401 pins equal to A's LEF, clocks 9.5 and 9.2 fF, inputs at most 6.0 fF |
+| Spares and scan | at least 2%, every cell within 100 um; 8 chains | 512 groups with 3.87% of the cell area, 8 chains flush at 25 MHz |
+| IR drop, DRC, LVS, routing | at most 3% per rail; clean | 0.176% (2.11 mV), DRC and density clean, LVS passes, 0 router markers |
+| Port skew | registers on port paths near the mean | 0.160 ns |
+| Bench, gate level, equivalence, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass (12 bench and 24 gate-level runs), 99.28% lines and 98.18% branches, 27 of 30 and 19 of 20 |
 
 Open:
 
+- The clock report's mean clk_core insertion at the slow corner,
+  2.278 ns, is over the plan's 2.2 ns. Sign-off's mean arrival, without
+  the clock report's on-chip variation, is 2.169 ns.
 - What the passes leave out, from the sign-off run's notes: the kit's
-  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 51,893 compare
+  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 52,673 compare
   points of the RTL-to-netlist check that rest on random cycles, and
   glitch power.
-- The reset synchronizer's output is not held to Metal4 and Metal5:
-  the flow's global router takes a layer range for clock nets only.
-  Recovery has 1.082 ns, so the release leg is not at risk.
+- The reset synchronizer's output is not held to Metal4 and Metal5,
+  because the flow's global router takes a layer range for clock nets
+  only. Recovery keeps +0.687 ns at the slow corner.
 
-## Compact derivative bahia_cfar-sa (release 1.3, before the masking corrections)
+## Compact derivative bahia_cfar-sa
 
 `bahia_cfar-sa` is the low-power derivative (B's function at 120 MHz,
 its clock network, regional reset stages and input buffers) in the
@@ -279,119 +276,117 @@ layout of every layer and its own abstract (plan, section 15). Its flow,
 settings, floorplan check, pin check and area report are in sa/, its
 build folder is build/sa, and its limits are
 signoff/bahia_cfar_sa.limits.toml (A's with the outline goal at most
-3,900,000 um2). Its figures come from release-1.3
-(runs/release-1.3.rst): one uninterrupted `make release-1.3 CORES=12` on
-a clean clone of commit d5fe65d with an empty HOME, 2 h 29 min, which
-built the compact derivative from synthesis to GDS, views and pictures
-beside the speed grade's rebuild, then ran `make signoff-sa` and
-`signoff run --release`. Every stage database equals run sa-2's
-(runs/sa-2.rst) byte for byte, so sa-2's stage figures stand for the
-release.
+3,900,000 um2). Release 1.3 (runs/release-1.3.rst) is a layout of the
+RTL before the masking corrections.
 
-![Compact derivative, routed (run sa-6)](doc/img/sa_layout.png)
+The figures below come from run sa-7 (runs/sa-7.rst), a working-copy
+run and not a release. It ran the last repairs, which size for setup
+to a margin of 0.50 ns, and the stages after them on the third ECO
+round of run sa-5 (runs/sa-5.rst), which laid the derivative out from
+synthesis on B's patched tree of commit de0cab3.
 
-**`make signoff-sa` ends in SIGNOFF PASS** (30 checks passed; frozen,
-levels, faults and record had nothing to judge), and its own checks
-pass: scan flush on all 8 chains, reset check, its own floorplan check,
-path report, clock report and pin check. **The release-bar run
-(`signoff run --release`) ends in SIGNOFF PASS** (31 checks passed) and
-lists no check as not run.
+![Compact derivative, routed](doc/img/sa_layout.png)
 
-| Target | Specification | Release 1.3 (= sa-2) | Derivative, release 1.1 |
-|---|---|---|---|
-| Die area, 2:1 | at most 3,900,000 um2 | 3,894,561 um2, 2,792.16 x 1,394.82 um | 4,960,932 um2 |
-| Utilization, without row fill | 63% to 67% at the floorplan, at most 71% placed or routed | 64.6% at the floorplan, 66.6% placed, 66.8% routed | 51.1% and 54.7% |
-| Global route overflow, DRC, antennas, LVS | 0, clean | 0 on every layer (sa-1 and sa-2); 0 markers, DRC clean, antennas clean, LVS 11 of 11 | clean |
-| Standard-cell area (`cell_area_um2`) | at most 1,914,210 um2 | 1,796,296 um2 | 1,914,212 um2 |
-| clk_core setup, slow corner | at least +0.40 ns | +0.679 ns | +0.487 ns |
-| Hold, removal, output hold, fast corner, every mode | at least +0.030 ns | hold +0.080 ns, removal +0.117 ns, output hold +0.118 ns | hold +0.080 ns |
-| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns | 0.262 ns (sign-off 0.250) and 2.153 ns | 0.305 and 2.174 ns |
-| Clock fanout | at most 8 at every driver | electrical passes | 8 |
-| Hold buffers, tree stage and ECO | fewer than 1,000 | 742 and 2 delay cells | 684 and 2 delay cells |
-| Masker reserves | at least 0.6 ns | 3.298 and 2.998 ns | 2.654 and 3.856 ns |
-| Port skew | at most 0.174 ns | 0.121 ns | 0.174 ns |
-| Power, workload run, typical corner | at most 73 mW | 68.5 mW (clock network 17.7) | 72.9 mW |
-| Static IR drop | at most 3% per rail | 0.141% (1.70 mV) | 0.176% |
-| Spares | at least 2%, every cell within 100 um | 310 groups, 2.54%, worst cell 78.5 um | 512 groups, 3.99% |
-| Pins and pin capacitance | A's sides and order; clocks at most 20 fF, inputs at most 10 fF | 401 pins, sides and order equal to A's; at most 9.1 fF and 5.6 fF | 9.3 and 9.1 fF, at most 5.3 fF |
-| Scan, shot period and latency | 8 chains; 1,024 and 1,000 cycles | 8 chains flush; 520 and 470 cycles | 8 chains; 520 and 470 cycles |
+**`make signoff-sa` ends in SIGNOFF OPEN** with 29 checks passed and
+only the size check open (73,580 logic cells against at most 49,500),
+and every goal passes. The project's own checks pass: scan flush of the
+8 chains, reset check, its own floorplan check, path report, clock
+report and pin check.
 
-The congestion map of the first global route (sa-1) is in
-doc/img/sa_congestion.png, with its table by region and layer in
-runs/sa-1.rst. Tie sharing after global placement (sa-2) took 10,692
-of 16,428 tie cells out (77,598 um2). The area by stage and group is
-`make sa-area`.
+The compact derivative's targets and the layout's figures are listed
+below. Skew and insertion are those of the clock report, with
+sign-off's figure in parentheses.
+
+| Target | Specification | sa-7 |
+|---|---|---|
+| Die area, 2:1 | at most 3,900,000 um2 | 3,894,561 um2, 2,792.16 x 1,394.82 um |
+| Utilization, without row fill | 63% to 67% at the floorplan, at most 71% placed or routed | 65.2% at the floorplan and after placement, 67.4% routed |
+| Global route overflow, DRC, antennas, LVS | 0, clean | 0 global route overflow, 0 router markers, DRC and density clean, antennas clean, LVS passes |
+| Standard-cell area (`cell_area_um2`) | at most 1,914,210 um2 | 1,820,110 um2 |
+| clk_core setup, slow corner | at least +0.40 ns | +0.500 ns |
+| Hold, removal, output hold, fast corner, every mode | at least +0.030 ns | hold +0.081 ns, removal +0.127 ns, output hold +0.142 ns |
+| Register skew and mean insertion, slow corner | at most 0.40 and 2.2 ns | 0.200 ns (0.190) and 2.147 ns (2.045) |
+| Clock fanout | at most 8 at every driver | no driver over 8 |
+| Hold buffers, tree stage and ECO | fewer than 1,000 | 770 and 2 delay cells |
+| Masker reserves | at least 0.6 ns | 3.756 and 2.826 ns |
+| Port skew | at most 0.174 ns | 0.086 ns |
+| Power, workload run, typical corner | at most 73 mW | 69.1 mW (clock network 17.9) |
+| Static IR drop | at most 3% per rail | 0.139% (1.67 mV) |
+| Spares | at least 2%, every cell within 100 um | 310 groups with 2.50% of the cell area, every cell within 100 um |
+| Pins and pin capacitance | A's sides and order; clocks at most 20 fF, inputs at most 10 fF | 401 pins, sides and order equal to A's, clocks 9.1 fF, inputs at most 5.5 fF |
+| Scan, shot period and latency | 8 chains; 1,024 and 1,000 cycles | 8 chains flush, 520 cycles, latency 770 cycles worst and 470 in the workload run |
+
+Tie sharing after global placement removes 10,875 tie cells. The area
+by stage and group is `make sa-area`.
 
 Open:
 
-- No gate downsizing step is in the flow: the area goal is met by tie
-  sharing. A probe (`make sa-downsize-probe`, runs/sa-downsize.rst) on
-  the release's tree-stage database downsized 779 gates for 4,171 um2
-  (0.23%) and cost 0.279 ns of setup at the placement estimate, so the
-  step was not added.
+- No gate downsizing step is in the flow, since tie sharing meets the
+  area goal. A probe (`make sa-downsize-probe`, runs/sa-downsize.rst)
+  on that release's tree-stage database downsized 779 gates for
+  4,171 um2 (0.23%) and cost 0.279 ns of setup at the placement
+  estimate, so the step was not added.
 - What the passes leave out, from the sign-off run's notes: the kit's
-  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 50,234 compare
+  extra DRC rules, DRC and LVS inside the SRAMs, 33 of 51,026 compare
   points of the RTL-to-netlist check that rest on random cycles, and
   glitch power.
 
-## C stepping bahia_cfar-sa-c (run sa-c-1, before the masking corrections)
+## C stepping bahia_cfar-sa-c
 
 `bahia_cfar-sa-c` is a metal-only change of the compact derivative's
-released layout (release 1.3), for two defects that the specification
-shows: a saturated bin reached the reset strong threshold 0xFFFF, so an
-unconfigured channel masked with an undefined envelope table, and the
-sticky overflow bit could only be cleared by a core reset. In the C
-stepping a strong candidate must lie above the threshold, and register
-address 0x10 reads the four overflow bits and clears them by writing
-ones (interface specification, sections 9.3 to 9.5; integration notes,
-section 15). The RTL patch on B's patched tree, the model rules, cases
-and expected words, the proof of the overflow register, the ECO, its
-settings and make files are in sa_c/, its build folder is build/sa_c,
-and its sign-off configuration signoff/bahia_cfar_sa_c.toml includes the
+layout, for two defects that the specification shows: a saturated bin
+reached the reset strong threshold 0xFFFF, so an unconfigured channel
+masked with an undefined envelope table, and the sticky overflow bit
+could only be cleared by a core reset. In the C stepping a strong
+candidate must lie above the threshold, and register address 0x10 reads
+the four overflow bits and clears them by writing ones (interface
+specification, sections 9.3 to 9.5; integration notes, section 15). The
+RTL patch on B's patched tree, the model rules, cases and expected
+words, the proof of the overflow register, the ECO, its settings and
+make files are in sa_c/, its build folder is build/sa_c, and its
+sign-off configuration signoff/bahia_cfar_sa_c.toml includes the
 compact derivative's locked limits. The C files stay out of B's patched
-tree, so they leave B's source stamp unchanged.
+tree, so they leave B's source stamp unchanged. Run sa-c-1
+(runs/sa-c-1.rst) is a C layout of the RTL before the masking
+corrections, on release 1.3.
 
-The figures below come from run sa-c-1 (runs/sa-c-1.rst) in the working
-copy, with the inputs of commit 4eb6ae7. The release run of release 1.4
-on a clean clone has not been made.
+The figures below come from run sa-c-7 (runs/sa-c-7.rst), the ECO on
+sa-7's final database in the working copy, not a release.
 
 ![C stepping, changed nets in green](doc/img/sa_c_layout.png)
 
-**`make signoff-sa-c` ends in SIGNOFF PASS** (31 checks passed; levels,
-faults and record had nothing to judge), and its own
-checks pass: scan flush on all 8 chains, reset check of the C tree,
-layer XOR against release 1.3's GDS with its failing case, path report,
-clock report, the overflow register's proof with its failing case, and
-the ECO's failing cases. `signoff run --release` was not run for the C
-stepping.
+**`make signoff-sa-c` ends in SIGNOFF OPEN** with 30 checks passed and
+only the size check open (73,841 logic cells against at most 49,500),
+and every goal passes. Its own checks pass: scan flush on all 8 chains,
+reset check of the C tree, layer XOR against sa-7's GDS with its
+failing case, path report, clock report, the overflow register's proof
+with its failing case, and the ECO's failing cases.
 
-| Target | Specification | sa-c-1 | Release 1.3 |
-|---|---|---|---|
-| Metal-only: cells added, removed, moved or resized; clock tree, pins, pin order, outline | none; unchanged | 0, 0, 0, 0; frozen passes (7 of 7); 186 nets rerouted, 0 of 4,303 clock nets changed | \- |
-| Layer XOR below Metal1 against release 1.3's GDS | clean on every base layer | 0 of 11 base layers differ; 13 of 35 metal layers changed | \- |
-| Equivalence of the ECO's netlist and the C RTL | proved, random points listed | passes; 33 of 50,246 compare points on random cycles | 33 of 50,234 |
-| Bench with `+stepping=C`, gate level, coverage, mutants; set and clear proof | pass, B and C words differing in the new cases | 12 runs and 24 gate-level runs pass; 98.77% lines, 96.87% branches; 90% and 95% mutants; proof passes, clear-wins case fails | 98.76% and 96.82% |
-| clk_core setup, slow corner | at least +0.40 ns, changed paths listed | +0.672 ns; changed endpoints +2.160 ns and more after routing | +0.679 ns |
-| Hold, removal, output hold, fast corner, every mode | at least +0.030 ns | +0.075, +0.117, +0.118 ns | +0.080, +0.117, +0.118 ns |
-| Global route overflow, DRC, antennas, LVS | 0, clean | 0 markers and 0 antenna nets in both route passes; DRC clean; LVS 11 of 11 | clean |
-| Spares left | at least 2% of the standard-cell area, used spares listed | 73 of 2,480 free spare cells used (4 flops, 29 inverters, 13 NOR2, 10 AND2, 9 NAND2, 4 OR2, 4 MUX2), listed by role and group in c_1_spares.rpt; 2.24% left, tie cells not counted | 2.28% on the same count |
-| Crossing nets on Metal4 and Metal5 | crossing routes on Metal4 and Metal5 | not met after three attempts: 25% of the crossing wire on Metal4 and Metal5, most of the rest on Metal3 | \- |
-| Power, IR drop, skew, insertion, port skew | as the compact derivative, power at most 73 mW | 68.6 mW; 0.141%; 0.252 ns (clock report 0.265) and 2.154 ns; 0.120 ns | 68.5 mW; 0.141%; 0.250 and 2.153 ns; 0.121 ns |
-| Scan, shot period and latency | 8 chains; 1,024 and 1,000 cycles | 8 chains flush; 520 and 470 cycles | the same |
+| Target | Specification | sa-c-7 |
+|---|---|---|
+| Metal-only: cells added, removed, moved or resized; clock tree, pins, pin order, outline | none; unchanged | 0, 0, 0, 0; frozen passes (7 of 7); 216 nets changed, 0 of 4,362 clock nets |
+| Layer XOR below Metal1 against sa-7's GDS | clean on every base layer | 0 of 11 base layers differ; 13 of 35 metal layers changed |
+| Equivalence of the ECO's netlist and the C RTL | proved, random points listed | passes; 33 of 51,038 compare points on random cycles |
+| Bench with `+stepping=C`, gate level, coverage, mutants; set and clear proof | pass, B and C words differing in the new cases | 12 runs and 24 gate-level runs pass; 99.28% lines, 98.15% branches; 90% and 95% mutants; proof passes, clear-wins case fails |
+| clk_core setup, slow corner | at least +0.40 ns, changed paths listed | +0.462 ns; paths through the changed nets +0.758 ns and more after routing |
+| Hold, removal, output hold, fast corner, every mode | at least +0.030 ns | +0.081, +0.127, +0.142 ns |
+| Global route overflow, DRC, antennas, LVS | 0, clean | 0 markers and 0 antenna nets in both route passes; DRC clean; LVS passes |
+| Spares left | at least 2% of the standard-cell area, used spares listed | 85 of 2,480 free spare cells used (40 inverters, 14 NOR2, 12 AND2, 7 NAND2, 4 OR2, 4 MUX2, 4 flops), listed by role and group in c_1_spares.rpt; 2.20% left, tie cells not counted |
+| Crossing nets on Metal4 and Metal5 | crossing routes on Metal4 and Metal5 | not met: 9.3% of the crossing wire on Metal4 and Metal5, 71.4% on Metal3 (`make sa-c-nets`) |
+| Power, IR drop, skew, insertion, port skew | as the compact derivative, power at most 73 mW | 69.1 mW; 0.139%; 0.199 ns (sign-off 0.190) and 2.148 ns (2.045); 0.085 ns |
+| Scan, shot period and latency | 8 chains; 1,024 and 1,000 cycles | 8 chains flush; 520 cycles, latency 770 cycles worst and 470 in the workload run |
 
 Open:
 
-- The crossing nets are not on Metal4 and Metal5 (best: 25% of their
-  wire there). A route limited to those layers could not reach pins
-  under a crowded Metal2 and Metal3 (87, then 156 router markers), and
-  global-route adjustments of 0.90 and 0.99 on Metal3 left its capacity
-  cut by about 94% either way, with the same 1,381 units of Metal3 used,
-  so most of the crossing wire stayed on Metal3 (runs/sa-c-1.rst,
-  section 3). Repeaters 200 um apart keep those runs within the antenna
-  rule on any layer.
-- Release 1.4 has not been run: the clean-clone run of `make
-  release-1.4` (sa_c/release_c.mk) and the C stepping's release-bar run
-  are still to be made.
+- The crossing nets are not on Metal4 and Metal5. A route limited to
+  those layers could not reach pins under a crowded Metal2 and Metal3
+  (87, then 156 router markers, runs/sa-c-1.rst), and global-route
+  adjustments of 0.90 on Metal3 left an antenna net over the ratio,
+  which a metal-only change cannot mend (runs/sa-c-5.rst and
+  runs/sa-c-6.rst). The crossing pass therefore keeps the flow's layers
+  and adjustments, and repeaters at most 200 um apart keep its runs
+  within the antenna rule on any layer (signoff/pending).
+- No release run of the C stepping has been made on a clean clone.
 
 ## Running
 
