@@ -15,11 +15,11 @@ pass-through, runs on two asynchronous clocks (``clk_core`` at 120 MHz
 and ``clk_cap`` at 100 MHz) and has one supply pair. Its ports and modes
 are those of the interface specification. Every figure here describes
 the A stepping unless it names B, and comes from the final database and
-sign-off of run route-9 (runs/route-9.rst) for A and of run eco-b-2
-(runs/eco-b-2.rst), the metal-only ECO of route-7, for B. Both runs come
+sign-off of run route-9 (runs/route-9.rst) for A and of run eco-b-5
+(runs/eco-b-5.rst), the metal-only ECO of route-9, for B. Both runs come
 from the working copy, not from a clean clone, so neither is a release.
 Their sign-off ends in SIGNOFF OPEN with only the size check open
-(73,588 logic cells for A and 72,752 for B, against at most 49,500),
+(73,588 logic cells for A and 73,502 for B, against at most 49,500),
 and every other check that applies passes.
 
 2. Outline
@@ -229,18 +229,18 @@ at the chip level uses the netlist and SPEF with the mode's SDC.
 ``make views`` reads each SDC back in a fresh session and fails when one
 of 20 sampled port slacks departs from the project's constraints.
 Sign-off compares the committed views with those of the build folder
-(6 of 6 equal for A, and for B in eco-b-2). No typical-corner
+(6 of 6 equal for A and for B). No typical-corner
 view is written.
 
 The large views stay in the build folder with the SHA-256 of the GDS and
-of the final database. Those of A and of eco-b-2 (B) are:
+of the final database. Those of A and B are:
 
 .. code-block:: text
 
    A bahia_cfar.gds (6_final.gds)  37737a7f78f586816d228f52646ea5860a85646e08729805e30f614f4e9399c4
    A 6_final.odb                   db89ae9c15d9c966030d53b51734e78af09ce059e699727168f416c83d72b60e
-   B bahia_cfar.gds (6_final.gds)  abed724ad2eb39995c82aaf0593b0690d0b381334fa3d4e6ed52703ead6fe676
-   B 6_final.odb                   07eda52a68b31de84afb2eda7d196fa40bfa227967f37ab2f2fcf5e322b6c0e6
+   B bahia_cfar.gds (6_final.gds)  69b8104915a37ae9b20fbd12b13a2472b3daa7c880998c78c3f81a8e4a108c53
+   B 6_final.odb                   7e6676f28118f8c14e2f2ddc6aa2b3a8d72b96ef1bf716c3e4904cbd23a0624e
 
 10. Steppings
 =============
@@ -618,19 +618,18 @@ against these views.
 
 The following items are open at hand-off:
 
-- A's clk_core tree misses the skew target of 0.40 ns, with 0.596 ns at
-  the slow corner in the clock report and 0.568 ns in sign-off. The port
+- A's clk_core tree misses the skew target of 0.40 ns, with 0.807 ns at
+  the slow corner in the clock report and 0.769 ns in sign-off. The port
   budgets count from the mean arrival, so the chip sees the port skew of
   section 4, not the internal skew.
 - The kit's extra DRC rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
 - The C stepping's crossing nets run mostly on Metal3 and not on Metal4
-  and Metal5 as planned (runs/sa-c-1.rst). The abstract obstructs
-  every layer over the outline (section 8), so the chip sees no
-  difference.
-- The C stepping misses its setup goal (section 15), and no design of
-  this hand-off comes from a release run on a clean clone. Releases 1.0
-  to 1.3 hold the design before the masking corrections.
+  and Metal5 as planned (9.3% of their wire on Metal4 and Metal5). The
+  abstract obstructs every layer over the outline (section 8), so the
+  chip sees no difference.
+- No design of this hand-off comes from a release run on a clean clone.
+  Releases 1.0 to 1.3 hold the design before the masking corrections.
 - The size check is open for every design: the netlist has about 2.2
   times the planned 33,000 cells.
 - The GDS carries the time of writing in its library and cell headers,

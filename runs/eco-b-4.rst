@@ -2,9 +2,9 @@
 .. eco-b-4.rst  B ECO on route-9 with far taps at 250 um, stopped
 .. ==============================================================
 
-=====================================================================
+======================================================================
 eco-b-4: B ECO on route-9, far taps at 250 um, stopped before sign-off
-=====================================================================
+======================================================================
 
 eco-b-4 runs B's metal-only ECO on route-9's final database with ``make
 eco-b gds-b views-b`` in the working copy, at the pinned thread counts.

@@ -39,11 +39,11 @@ has 73,588 logic cells against at most 49,500, 2.2 times the planned
 | Design | Run | State |
 |---|---|---|
 | A, bahia_cfar | route-9 (runs/route-8.rst, runs/route-9.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; setup +0.382 ns, hold +0.065 ns, power 107.2 mW, skew 0.769 ns (sign-off); own checks pass |
-| B, bahia_cfar-b | eco-b-5 (runs/eco-b-5.rst) | B_STATE |
+| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst) | metal-only ECO of route-9; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
 | Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
 | Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass |
 | Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
-| C stepping, bahia_cfar-sa-c | sa-c-7 (runs/sa-c-7.rst) | C_STATE |
+| C stepping, bahia_cfar-sa-c | sa-c-7 (runs/sa-c-6.rst, runs/sa-c-7.rst) | metal-only ECO of sa-7; `make signoff-sa-c` SIGNOFF OPEN, 30 passed, size open, goals pass; 216 nets changed, 0 clock nets; setup +0.462 ns, power 69.1 mW; own checks pass |
 
 views/, views/b, views/lp, views/hs, views/sa and views/sa_c hold the
 views of these runs.
@@ -86,7 +86,7 @@ section 9).
 | Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (12 bench runs, 24 gate-level runs) | route-9 sign-off |
 | Line and branch coverage | at least 90% | 99.26% and 98.11% | route-9 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | route-9 sign-off |
-| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 230 nets changed, 0 of 5,526 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; write data bit 0 setup +1.959 ns and hold +0.306 ns or more (func); equivalence passes; SIGNOFF OPEN, size open | eco-b-2 |
+| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 304 nets changed, 0 of 5,767 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; write data bit 0 setup +1.935 ns and hold +0.298 ns or more (func); equivalence passes; SIGNOFF OPEN, 30 passed, size open (73,502 logic cells) | eco-b-5 |
 
 Notes on what the passes cover, from the sign-off run's own notes:
 
@@ -505,6 +505,8 @@ It runs outside CI.
 | `make sa-downsize-probe` | a probe, not a stage: area that downsizing on paths with positive slack would take out of one stage database (`SA_DOWNSIZE_ODB`, the tree stage by default) and the slack it costs |
 | `make signoff-sa` | the compact derivative's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report (`sa-clock-report`), pin check |
 | `make release-1.3` | release 1.3 on a clean clone: the compact derivative to GDS, views and pictures beside a rebuild of the speed grade, whose final database must equal release 1.2's, then `make signoff-sa` and `--release` (logs in build/release_1.3) |
+| `make sa-c-final`, `sa-c-gds`, `sa-c-views`, `sa-c-picture`, `sa-c-nets` | the C stepping's ECO on the compact derivative's final database, its GDS, views in build/views_sa_c and picture, and the wire by layer of its changed nets with the crossing nets' total |
+| `make signoff-sa-c` | the C stepping's sign-off run and own checks: scan flush, reset check, layer XOR against the compact derivative with its bad case, path report, clock report, the overflow register's proof with its failing case, and the ECO's bad cases |
 
 A stage is redone when the content of one of its inputs changes, not its
 date.
