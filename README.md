@@ -23,18 +23,13 @@ doc/img/clock_tree.png.
 
 ## Status
 
-**No level is signed off.** The masker's pass-2 rule was corrected at
-commit de0cab3, in A's RTL, the speed grade's patches, the C stepping's
-patch and the models: when pass 1 has brought the second kept target
-below the strong threshold, pass 2 moves to the shot's first or last
-candidate if that lies beyond pass 1's reach, and is skipped only when
-every candidate lies within it (interface specification, section 6.4).
-The two masking corrections of commit e620a41 stand (sections 6.3 and
-9.1). The designs below are laid out from that RTL, in the working copy
-and not in a release run. Sign-off ends in SIGNOFF OPEN at best,
-because the size check is open for every configuration: A's synthesis
-has 73,588 logic cells against at most 49,500, 2.2 times the planned
-33,000 (signoff/pending).
+**No level is signed off.** The designs below carry the masker's rules
+of the interface specification (kept targets and strong count in
+section 6.3, the pass-2 target in section 6.4, the B clamp in section
+9.1) and are laid out in the working copy, not in a release run.
+Sign-off ends in SIGNOFF OPEN at best, because the size check is open
+for every configuration: A's synthesis has 73,588 logic cells against
+at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
 
 | Design | Run | State |
 |---|---|---|
@@ -95,7 +90,7 @@ Notes on what the passes cover, from the sign-off run's own notes:
   10,000 cells; they take over an hour a part on this die.
 - The SRAM macros are black boxes in DRC and LVS.
 - The RTL-to-netlist check rests on 20,000 random cycles for 33 of
-  50,123 compare points, and equivalence and RTL checks compare with
+  50,903 compare points, and equivalence and RTL checks compare with
   `scan_en` and `test_mode` at 0.
 - Power activity comes from a simulation without cell delays, so glitch
   power is left out.
@@ -104,32 +99,25 @@ Notes on what the passes cover, from the sign-off run's own notes:
   final stages and the path report read their parasitics in the same
   way (plan, section 9.3).
 
-Since signoff-3 (route-3), in the runs route-4 to route-6 and
-release-1.0:
+Flow measures that these figures rest on:
 
 - The clock tree stage buffers the trunk every 200 um, splits the loads
   of any clock driver with more than eight, and moves each clock gate
   beside its registers before the tree is built (runs/clock-1.rst,
-  runs/route-4.rst). Routed clk_core skew went from 0.750 ns (route-3)
-  to 0.675 ns (route-5) and 0.727 ns (route-6 and release-1.0),
-  insertion from 3.59 to 3.26 ns.
-- The ECO repairs hold and removal to 80 ps instead of 50, since route-3's
-  final extraction read 24 ps less hold than its ECO had repaired to:
-  hold went from +0.026 to +0.061 ns and removal from +0.029 to
-  +0.161 ns at sign-off.
-- route-5, the first uninterrupted clean-clone `make signoff` of that
-  tree, failed one capacitance item: a 1,520 um pass-through hop drove
-  307.4 fF (limit 300) after the ECO's reroute had lengthened it.
-  Placement repair now buffers every wire over 1,000 um (runs/route-5.rst).
-- B's hand-off SDC keeps A's port reference registers, so it equals A's;
-  B's views are committed in views/b.
-- The path report read the nominal SPEF at both corners, so at the slow
-  corner it listed 0.611 ns as the worst clk_core slack where sign-off
-  read 0.421 ns. It now reads each corner's scaled SPEF and agrees with
-  sign-off; the reserves read 3.255 and 3.278 ns, where the nominal SPEF
-  gave 3.639 and 3.427 ns.
-- `make release` runs the four sign-off runs one after another; two side
-  by side had run out of memory.
+  runs/route-4.rst).
+- The ECO repairs hold and removal to 80 ps, because the final
+  extraction read 24 ps less hold than a repair to 50 ps had left
+  (runs/route-3.rst, runs/route-4.rst).
+- Placement repair buffers every wire over 1,000 um, so that a
+  pass-through hop that a later reroute lengthens stays under the
+  300 fF limit (runs/route-5.rst).
+- The ECO buffers an SRAM output that drives more than 60 fF at the
+  slow corner, against the macro's limit of 64 fF (runs/route-9.rst).
+- B's hand-off SDC keeps A's port reference registers, so it equals A's.
+- The path report reads each corner's scaled SPEF, so it agrees with
+  sign-off.
+- `make release` runs the four sign-off runs one after another, since
+  two side by side ran out of memory.
 
 Open:
 
