@@ -382,8 +382,8 @@ builder builds each gated subtree on its own and pads the free branches
 to the deepest one, so the subtrees of the 445 gates arrive over about
 0.6 ns, and registers behind two nested gates arrive last
 (runs/clock-1.rst). The closure target of 0.40 ns of clk_core skew at
-the slow corner is not met; the release figures and what limits them
-are in runs/release-1.0.rst.
+the slow corner is not met (0.769 ns in route-9's sign-off, section
+10), and what limits it is in runs/route-6.rst.
 
 Port budgets count from the mean clock arrival at the registers. Once
 the tree is built, the SDC is read again with propagated clocks, and
