@@ -77,3 +77,4 @@ eco-b-4,2026-12-28,f4cef97,b_3_splice,,,,,,0,,,"B on route-9 with far taps throu
 lp-7,2026-12-28,f4cef97,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"bahia_cfar-lp: lp-6's last repairs again with setup sizing at 0.50 ns: 0 cells resized; final database equal to lp-6's byte for byte, so lp-6's sign-off stands; working copy (lp-7.rst)"
 sa-c-7,2026-12-28,f4cef97,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"bahia_cfar-sa-c on sa-7 with the crossing pass at the flow's settings: 85 spares, both route passes 0 markers and 0 antenna nets; 216 nets changed, 0 of 4362 clock nets; SIGNOFF OPEN (30 passed, size open; goals pass); crossing wire 9.3% on Metal4 and Metal5; own checks pass; working copy (sa-c-7.rst)"
 eco-b-5,2026-12-28,c20624e,6_final,0.385,0.000,,0.067,0,0,2154818,60.8,"B on route-9 with far taps through spare inverters at most 200 um apart: 31 inverters on 12 taps; route 28, 7, 0 markers and 0 antenna nets; 304 nets changed, 0 of 5767 clock nets; SIGNOFF OPEN (30 passed, size open: 73502 cells); power 107.2 mW; own checks and the ECO's four bad cases pass; working copy (eco-b-5.rst)"
+hs-9,2026-12-28,a589a39,6_final,0.433,0.000,2.316,0.080,0,0,1971603,55.9,"bahia_cfar-hs: one make signoff-hs CORES=6 on a clean clone with an empty HOME; synthesis to final database 1 h 34 min; final database equal to hs-8's byte for byte; SIGNOFF OPEN (28 passed, size open; lock not applicable without the locked limits; goals pass); own checks pass (hs-9.rst)"

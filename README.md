@@ -26,7 +26,8 @@ doc/img/clock_tree.png.
 **No level is signed off.** The designs below carry the masker's rules
 of the interface specification (kept targets and strong count in
 section 6.3, the pass-2 target in section 6.4, the B clamp in section
-9.1) and are laid out in the working copy, not in a release run.
+9.1) and are laid out in the working copy, not in a release run (the
+speed grade's layout was also rebuilt on a clean clone, run hs-9).
 Sign-off ends in SIGNOFF OPEN at best, because the size check is open
 for every configuration: A's synthesis has 73,588 logic cells against
 at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
@@ -36,7 +37,7 @@ at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
 | A, bahia_cfar | route-9 (runs/route-8.rst, runs/route-9.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; setup +0.382 ns, hold +0.065 ns, power 107.2 mW, skew 0.769 ns (sign-off); own checks pass |
 | B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst) | metal-only ECO of route-9; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
 | Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
-| Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass |
+| Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst, runs/hs-9.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass; hs-9 rebuilt the same final database on a clean clone |
 | Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
 | C stepping, bahia_cfar-sa-c | sa-c-7 (runs/sa-c-6.rst, runs/sa-c-7.rst) | metal-only ECO of sa-7; `make signoff-sa-c` SIGNOFF OPEN, 30 passed, size open, goals pass; 216 nets changed, 0 clock nets; setup +0.462 ns, power 69.1 mW; own checks pass |
 
@@ -213,7 +214,10 @@ corrections.
 
 The figures below come from run hs-8 (runs/hs-8.rst), a working-copy
 run and not a release, laid out from synthesis on the speed grade's
-patched tree of commit de0cab3.
+patched tree of commit de0cab3. Run hs-9 (runs/hs-9.rst), one `make
+signoff-hs` on a clean clone of commit a589a39 with an empty HOME,
+rebuilt the same final database byte for byte in 1 h 34 min from
+synthesis, and its sign-off and own checks agree.
 
 **`make signoff-hs` ends in SIGNOFF OPEN** with 29 checks passed and
 only the size check open (73,094 logic cells against at most 49,500),
