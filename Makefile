@@ -73,7 +73,8 @@ early: $(CHECK_ODB)
 # Landing checks
 ci: bench-bad bench-b stepping-b-bad mutants coverage reset-xcheck reset-xcheck-bad dpl early check-floorplan check-floorplan-bad \
     report-paths report-paths-bad ci-scan gds-bad lp-pin-check-bad bench-hs hs-tree-bad sa-pin-check-bad \
-    bench-sa-c sa-c-property sa-c-property-bad sa-c-model-bad sa-c-cases-check
+    bench-sa-c sa-c-property sa-c-property-bad sa-c-model-bad sa-c-cases-check \
+    release-2.0-inputs release-2.0-inputs-bad release-2.0-databases-bad
 
 # The flush in CI runs on the placed database, where the chains are stitched
 ci-scan: dpl
@@ -334,6 +335,78 @@ release-sa-inputs-list:
 	{ echo "# Inputs of bahia_cfar-sa at release 1.3 (commit $(RELEASE_SA_COMMIT)), written by make release-sa-inputs-list"; \
 	  git ls-tree -r -z --name-only $(RELEASE_SA_COMMIT) -- $(RELEASE_SA_INPUTS) | xargs -0 sha256sum; } \
 	  > $(RELEASE_SA_INPUTS_LIST)
+
+# --------------------------------------------------------------
+# Release 2.0 inputs and databases
+# --------------------------------------------------------------
+
+# Release 2.0 holds the six designs of the masker's current rules: A, B,
+# the low-power derivative, the speed grade, the compact derivative and
+# its C stepping, each laid out and signed off on a clean clone of the
+# release commit (runs/release-2.0.rst). Its inputs are every file that
+# the commit tracked under the paths below: RTL, bench, model and
+# cases, the flow, ECO and derivative scripts and settings, constraints,
+# committed views, make files and sign-off configurations. The Makefile
+# and signoff/pending are left out, since the release checks and the
+# open items' text may follow later; README, doc and runs hold no stage
+# input. Each listed file must still equal the release commit's.
+RELEASE_2_COMMIT     := 92a82df
+RELEASE_2_INPUTS     := design.json rtl tb model tests flow constraints eco scripts lp hs sa sa_c views \
+                        flow.mk gds.mk views.mk xor.mk scan_flush.mk xcheck.mk units.mk \
+                        $(wildcard signoff/*.toml)
+RELEASE_2_INPUTS_LIST := signoff/release-2.0-inputs.sha256
+RELEASE_2_DATABASES   := signoff/release-2.0-databases.sha256
+
+.PHONY: release-2.0-inputs release-2.0-inputs-bad release-2.0-inputs-list \
+        release-2.0-databases release-2.0-databases-bad
+
+release-2.0-inputs:
+	sha256sum --check --strict --quiet $(RELEASE_2_INPUTS_LIST)
+	@echo "release-2.0-inputs: $$(grep -vc '^#' $(RELEASE_2_INPUTS_LIST)) inputs equal release 2.0's"
+
+# A copy of the inputs with one script edited must fail
+release-2.0-inputs-bad:
+	rm -rf build/release_2.0_inputs_bad
+	mkdir -p build/release_2.0_inputs_bad
+	git ls-files -z $(RELEASE_2_INPUTS) | xargs -0 cp --parents -t build/release_2.0_inputs_bad
+	cp $(RELEASE_2_INPUTS_LIST) build/release_2.0_inputs_bad/
+	echo "set edited 1" >> build/release_2.0_inputs_bad/sa_c/eco_c.tcl
+	cd build/release_2.0_inputs_bad && if sha256sum --check --strict --quiet $(notdir $(RELEASE_2_INPUTS_LIST)) \
+	  > check.log 2>&1; then echo "release-2.0-inputs-bad: the edited script passed"; exit 1; fi
+	grep -q "^sa_c/eco_c.tcl: FAILED$$" build/release_2.0_inputs_bad/check.log
+	test "$$(grep -c FAILED build/release_2.0_inputs_bad/check.log)" = 1
+	@echo "release-2.0-inputs-bad: the edited script failed the check, as expected"
+
+# The files of the release commit under the input paths, each of which
+# must still equal that commit's; a path that git does not know stops it
+release-2.0-inputs-list:
+	git ls-files --error-unmatch $(RELEASE_2_INPUTS) > /dev/null
+	git diff --quiet $(RELEASE_2_COMMIT) -- $$(git ls-tree -r --name-only $(RELEASE_2_COMMIT) -- $(RELEASE_2_INPUTS))
+	{ echo "# Inputs of release 2.0 (commit $(RELEASE_2_COMMIT)), written by make release-2.0-inputs-list"; \
+	  git ls-tree -r -z --name-only $(RELEASE_2_COMMIT) -- $(RELEASE_2_INPUTS) | xargs -0 sha256sum; } \
+	  > $(RELEASE_2_INPUTS_LIST)
+
+# The six final databases of a clean clone's release runs, which must
+# all be built
+release-2.0-databases:
+	sha256sum --check --strict $(RELEASE_2_DATABASES)
+
+# A tree whose databases are all present but one of other content must
+# fail on that one alone
+release-2.0-databases-bad:
+	rm -rf build/release_2.0_databases_bad
+	mkdir -p build/release_2.0_databases_bad
+	cp $(RELEASE_2_DATABASES) build/release_2.0_databases_bad/list.sha256
+	cd build/release_2.0_databases_bad && grep -v '^#' list.sha256 | while read sum path; do \
+	  mkdir -p $$(dirname $$path); echo "$$sum" > $$path; done
+	cd build/release_2.0_databases_bad && grep -v '^#' list.sha256 | awk '{print $$2}' > paths && \
+	  python3 -c "import hashlib,sys; [print(hashlib.sha256(open(p,'rb').read()).hexdigest() + '  ' + p) for p in open('paths').read().split()]" \
+	  > fake.sha256 && echo "not a database" > build/sa_c/flow/6_final.odb
+	cd build/release_2.0_databases_bad && if sha256sum --check --strict fake.sha256 > check.log 2>&1; \
+	  then echo "release-2.0-databases-bad: a database of other content passed"; exit 1; fi
+	grep -q "^build/sa_c/flow/6_final.odb: FAILED$$" build/release_2.0_databases_bad/check.log
+	test "$$(grep -c FAILED build/release_2.0_databases_bad/check.log)" = 1
+	@echo "release-2.0-databases-bad: the database of other content failed, as it must"
 
 # --------------------------------------------------------------
 # B's source stamp at release 1.3

@@ -17,7 +17,9 @@ are those of the interface specification. Every figure here describes
 the A stepping unless it names B, and comes from the final database and
 sign-off of run route-9 (runs/route-9.rst) for A and of run eco-b-5
 (runs/eco-b-5.rst), the metal-only ECO of route-9, for B. Both runs come
-from the working copy, not from a clean clone, so neither is a release.
+from the working copy; release 2.0 (runs/release-2.0.rst) rebuilt both
+final databases byte for byte on a clean clone and signed them off
+again with the same figures.
 Their sign-off ends in SIGNOFF OPEN with only the size check open
 (73,588 logic cells for A and 73,502 for B, against at most 49,500),
 and every other check that applies passes.
@@ -309,10 +311,11 @@ not use. The spare cells left after B are listed below.
 port budgets and modes, with the B stepping's function. Its layout is
 its own, and so are its views (views/lp). The derivative's figures below
 come from the final database and sign-off of run lp-6 (runs/lp-6.rst).
-The run comes from the working copy, not from a clean clone, so it is
-not a release. Its sign-off ends in SIGNOFF OPEN with only the size
-check open (73,580 logic cells against at most 49,500), and every other
-check that applies passes. Run lp-7 (runs/lp-7.rst) rebuilt the same
+The run comes from the working copy; release 2.0 (runs/release-2.0.rst)
+rebuilt its final database byte for byte on a clean clone and signed it
+off again with the same figures. Its sign-off ends in SIGNOFF OPEN with
+only the size check open (73,580 logic cells against at most 49,500),
+and every other check that applies passes. Run lp-7 (runs/lp-7.rst) rebuilt the same
 final database byte for byte, and the same views, with the current
 scripts.
 
@@ -374,7 +377,8 @@ pin order and modes as A and the derivative, with the B stepping's
 function and clk_core at 140 MHz (7.143 ns). Its layout and views are
 its own (views/hs). The speed grade's figures below come from the final
 database and sign-off of run hs-8 (runs/hs-8.rst). The run comes from
-the working copy, not from a clean clone, so it is not a release. Its
+the working copy; run hs-9 (runs/hs-9.rst) rebuilt its final database
+byte for byte on a clean clone, and release 2.0 holds it. Its
 sign-off ends in SIGNOFF OPEN with only the size check open (73,094
 logic cells against at most 49,500), and every other check that applies
 passes.
@@ -455,8 +459,9 @@ gives the block a smaller slot. Its layout, abstract and views are its
 own (views/sa). The compact derivative's figures below come from the
 final database and sign-off of run sa-7 (runs/sa-7.rst), which ran the
 last repairs and the later stages on the third ECO round of run sa-5
-(runs/sa-5.rst). The run comes from the working copy, not from a clean
-clone, so it is not a release. Its sign-off ends in SIGNOFF OPEN with
+(runs/sa-5.rst). The run comes from the working copy; release 2.0
+(runs/release-2.0.rst) rebuilt its final database byte for byte on a
+clean clone and signed it off again with the same figures. Its sign-off ends in SIGNOFF OPEN with
 only the size check open (73,580 logic cells against at most 49,500),
 and every other check that applies passes.
 
@@ -539,7 +544,9 @@ the port slacks of the views. The function is B's.
 
 ``bahia_cfar-sa-c`` is a metal-only change of the compact derivative's
 layout of section 14, laid out in run sa-c-7 (runs/sa-c-7.rst) in the
-working copy, so it is not a release. Its sign-off ends in SIGNOFF OPEN
+working copy; release 2.0 (runs/release-2.0.rst) rebuilt its final
+database byte for byte on a clean clone and signed it off again with
+the same figures. Its sign-off ends in SIGNOFF OPEN
 with only the size check open (73,841 logic cells against at most
 49,500), and every other check that applies passes. It keeps every
 port, pin, the outline, the placement, the clock tree and every layer
@@ -628,8 +635,10 @@ The following items are open at hand-off:
   and Metal5 as planned (9.3% of their wire on Metal4 and Metal5). The
   abstract obstructs every layer over the outline (section 8), so the
   chip sees no difference.
-- No design of this hand-off comes from a release run on a clean clone.
-  Releases 1.0 to 1.3 hold the design before the masking corrections.
+- Release 2.0 holds the six designs of this hand-off. Its release-bar
+  runs (A and B) fail on the size check alone, and the derivatives had
+  none. Releases 1.0 to 1.3 hold the design before the masking
+  corrections.
 - The size check is open for every design: the netlist has about 2.2
   times the planned 33,000 cells.
 - The GDS carries the time of writing in its library and cell headers,

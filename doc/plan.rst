@@ -437,8 +437,9 @@ block, macros by their Liberty, in every mode and corner.
 The figures below were measured in run route-9 on the current RTL. It
 repeated the ECO stage of run route-8, with one SRAM output buffered,
 and the stages after it, so the synthesis and floorplan figures are
-route-8's. Both runs were made in the working copy and are not
-releases. The sign-off run ends in SIGNOFF OPEN, with only the size
+route-8's. Both runs were made in the working copy; release 2.0
+(runs/release-2.0.rst) rebuilt route-9's final database byte for byte
+on a clean clone and signed it off again with the same figures. The sign-off run ends in SIGNOFF OPEN, with only the size
 check open. Each figure names its source, and timing of the routed
 block comes from the sign-off run, with parasitics extracted at every
 corner. The runs are recorded in runs/route-8.rst and runs/route-9.rst.

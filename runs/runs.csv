@@ -78,3 +78,8 @@ lp-7,2026-12-28,f4cef97,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"bahia_
 sa-c-7,2026-12-28,f4cef97,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"bahia_cfar-sa-c on sa-7 with the crossing pass at the flow's settings: 85 spares, both route passes 0 markers and 0 antenna nets; 216 nets changed, 0 of 4362 clock nets; SIGNOFF OPEN (30 passed, size open; goals pass); crossing wire 9.3% on Metal4 and Metal5; own checks pass; working copy (sa-c-7.rst)"
 eco-b-5,2026-12-28,c20624e,6_final,0.385,0.000,,0.067,0,0,2154818,60.8,"B on route-9 with far taps through spare inverters at most 200 um apart: 31 inverters on 12 taps; route 28, 7, 0 markers and 0 antenna nets; 304 nets changed, 0 of 5767 clock nets; SIGNOFF OPEN (30 passed, size open: 73502 cells); power 107.2 mW; own checks and the ECO's four bad cases pass; working copy (eco-b-5.rst)"
 hs-9,2026-12-28,a589a39,6_final,0.433,0.000,2.316,0.080,0,0,1971603,55.9,"bahia_cfar-hs: one make signoff-hs CORES=6 on a clean clone with an empty HOME; synthesis to final database 1 h 34 min; final database equal to hs-8's byte for byte; SIGNOFF OPEN (28 passed, size open; lock not applicable without the locked limits; goals pass); own checks pass (hs-9.rst)"
+release-2.0-a,2026-12-28,92a82df,6_final,0.382,0.000,,0.065,0,0,2154818,60.8,"release 2.0, A: make release CORES=12 on a clean clone with an empty HOME; final database equal to route-9's byte for byte; make signoff SIGNOFF OPEN (29 passed, size open); release-bar run SIGNOFF FAIL on size alone (release-2.0.rst)"
+release-2.0-b,2026-12-28,92a82df,6_final,0.385,0.000,,0.067,0,0,2154818,60.8,"release 2.0, B: in the same make release; final database equal to eco-b-5's byte for byte; make signoff-b SIGNOFF OPEN (30 passed, size open); release-bar run SIGNOFF FAIL on size alone (release-2.0.rst)"
+release-2.0-lp,2026-12-28,92a82df,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"release 2.0, bahia_cfar-lp: clean clone, nice 19; final database equal to lp-6's byte for byte; make signoff-lp SIGNOFF OPEN (29 passed, size open; goals pass); own checks pass (release-2.0.rst)"
+release-2.0-sa,2026-12-28,92a82df,6_final,0.500,0.000,2.594,0.081,0,0,1820110,67.4,"release 2.0, bahia_cfar-sa: clean clone, nice 19; final database equal to sa-7's byte for byte; make signoff-sa SIGNOFF OPEN (29 passed, size open; goals pass); own checks pass (release-2.0.rst)"
+release-2.0-sa-c,2026-12-28,92a82df,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"release 2.0, bahia_cfar-sa-c: same clone after sa; final database equal to sa-c-7's byte for byte; make signoff-sa-c SIGNOFF OPEN (30 passed, size open; goals pass); own checks pass (release-2.0.rst)"

@@ -26,8 +26,11 @@ doc/img/clock_tree.png.
 **No level is signed off.** The designs below carry the masker's rules
 of the interface specification (kept targets and strong count in
 section 6.3, the pass-2 target in section 6.4, the B clamp in section
-9.1) and are laid out in the working copy, not in a release run (the
-speed grade's layout was also rebuilt on a clean clone, run hs-9).
+9.1) and form release 2.0 (runs/release-2.0.rst): each was rebuilt and
+signed off on a clean clone of the release commit's inputs, and each
+final database equals, byte for byte, the one of the run named below
+(signoff/release-2.0-databases.sha256; the stage inputs in
+signoff/release-2.0-inputs.sha256).
 Sign-off ends in SIGNOFF OPEN at best, because the size check is open
 for every configuration: A's synthesis has 73,588 logic cells against
 at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
@@ -127,11 +130,9 @@ Open:
 - The clk_core skew target of 0.40 ns is not met (0.769 ns in route-9's
   sign-off), and the hold buffer count is higher than route-3's (1,179
   in route-9's ECO against 661); what limits both is in runs/route-6.rst.
-- No design of the pass-2 rule has come from a release run on a clean
-  clone, and no release target lists their inputs yet. A's flow from
-  synthesis to its views took 3 h 20 min in route-8, beside other
-  flows, so a release of A and B (`make release`) with its four
-  sign-off runs needs about five hours.
+- The release-bar runs of release 2.0 fail on the size check alone (A
+  30 passed, B 31 passed; runs/release-2.0.rst). The derivatives had no
+  release-bar run.
 - Synthesis merges the hub's and the four lanes' reset synchronizer
   stages into one register (runs/sizing.rst), so one register drives
   about 15,000 reset pins where the plan (section 5) has one stage per
@@ -154,7 +155,8 @@ inputs. Release 1.1 (runs/release-1.1.rst) is a layout of the RTL
 before the masking corrections.
 
 The figures below come from run lp-6 (runs/lp-6.rst), a working-copy
-run and not a release, laid out from synthesis on B's patched tree of
+run whose final database release 2.0 rebuilt byte for byte on a clean
+clone (runs/release-2.0.rst), laid out from synthesis on B's patched tree of
 commit de0cab3. Run lp-7 (runs/lp-7.rst) ran the last repairs and the
 later stages again with the current scripts and rebuilt the same final
 database byte for byte, with views equal to the committed ones.
@@ -213,7 +215,7 @@ targets on the low-power derivative's database at 7.143 ns. Release 1.2
 corrections.
 
 The figures below come from run hs-8 (runs/hs-8.rst), a working-copy
-run and not a release, laid out from synthesis on the speed grade's
+run whose final database release 2.0 holds, laid out from synthesis on the speed grade's
 patched tree of commit de0cab3. Run hs-9 (runs/hs-9.rst), one `make
 signoff-hs` on a clean clone of commit a589a39 with an empty HOME,
 rebuilt the same final database byte for byte in 1 h 34 min from
@@ -272,7 +274,8 @@ signoff/bahia_cfar_sa.limits.toml (A's with the outline goal at most
 RTL before the masking corrections.
 
 The figures below come from run sa-7 (runs/sa-7.rst), a working-copy
-run and not a release. It ran the last repairs, which size for setup
+run whose final database release 2.0 rebuilt byte for byte on a clean
+clone (runs/release-2.0.rst). It ran the last repairs, which size for setup
 to a margin of 0.50 ns, and the stages after them on the third ECO
 round of run sa-5 (runs/sa-5.rst), which laid the derivative out from
 synthesis on B's patched tree of commit de0cab3.
@@ -343,7 +346,9 @@ tree, so they leave B's source stamp unchanged. Run sa-c-1
 corrections, on release 1.3.
 
 The figures below come from run sa-c-7 (runs/sa-c-7.rst), the ECO on
-sa-7's final database in the working copy, not a release.
+sa-7's final database in the working copy, whose final database
+release 2.0 rebuilt byte for byte on a clean clone
+(runs/release-2.0.rst).
 
 ![C stepping, changed nets in green](doc/img/sa_c_layout.png)
 
@@ -378,7 +383,6 @@ Open:
   runs/sa-c-6.rst). The crossing pass therefore keeps the flow's layers
   and adjustments, and repeaters at most 200 um apart keep its runs
   within the antenna rule on any layer (signoff/pending).
-- No release run of the C stepping has been made on a clean clone.
 
 ## Running
 
@@ -432,6 +436,9 @@ databases and B's source stamp (`make release-inputs`,
 `release-sa-inputs`, `release-b-sources` and their failing cases) pass
 at the release commits 384d165, 524c3ee, 0a7aed9 and d5fe65d. The
 masking corrections changed those inputs, so CI no longer runs them.
+CI runs the input check of release 2.0 (`make release-2.0-inputs`) and
+the failing cases of its input and database checks
+(`release-2.0-inputs-bad`, `release-2.0-databases-bad`).
 
 .ci/run calls it on a clean clone with an empty HOME.
 
@@ -479,6 +486,7 @@ It runs outside CI.
 | `make eco-b`, `gds-b`, `views-b` | B's metal-only ECO on A's final database, its GDS and its views in build/views_b |
 | `make signoff-b` | B's sign-off run, scan flush, layer XOR against A with its bad case, and the ECO's bad cases |
 | `make release` | A and B from one build: each sign-off, then each run with the release bars, one after another |
+| `make release-2.0-inputs`, `release-2.0-inputs-bad`, `release-2.0-databases`, `release-2.0-databases-bad` | the stage inputs of the six designs against release 2.0's checksums (commit 92a82df), and their six final databases, which must be built (runs/release-2.0.rst gives the commands of the release runs); each `-bad` form must fail |
 | `make release-inputs`, `release-inputs-bad` | A's and B's stage inputs against their release 1.0 checksums, and a copy with one edited script, which must fail |
 | `make lp-synth`, `lp-place`, `lp-cts`, `lp-grt`, `lp-final`, `lp-gds`, `lp-views` | the derivative's stages, GDS and views in build/lp and build/views_lp |
 | `make signoff-lp` | the derivative's sign-off run and own checks: scan flush, reset check, floorplan check, path report, clock report (`lp-clock-report`), pin check |
@@ -522,7 +530,7 @@ date.
 | constraints/ | SDC of the func, shift and capture modes |
 | flow/ | synthesis script, flow settings, the Tcl stages, GDS stream and fill |
 | scripts/ | floorplan check, scan flush and reset check scripts |
-| signoff/ | sign-off configurations of A, B, the derivative and the speed grade, the checksums of A's and B's release 1.0 inputs and of the derivative's release 1.1 inputs and final database, the specification's locked limits (A's and the speed grade's) and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
+| signoff/ | sign-off configurations of A, B, the derivative and the speed grade, the checksums of the stage inputs and final databases of releases 1.0 to 1.3 and 2.0, the specification's locked limits (A's and the speed grade's) and signoff/pending, the list of open items (sign-off misses when there are any, mutant survivors and bench weaknesses) |
 | tests/cases/ | bench cases and the failing inputs of the project's checks |
 | eco/ | B stepping: RTL and bench patches, the patched-tree make file and the metal-only ECO |
 | views/ | hand-off LEF, Liberty (slow, fast) and SDC per mode of A, written by `make views`, of B in views/b, written by `make views-b`, of the derivative's release 1.1 in views/lp, written by `make lp-views`, and of the speed grade's release 1.2 in views/hs, written by `make hs-views` |
