@@ -78,10 +78,10 @@ $(eval $(call stage,3_1_gpl,2_4_spares,gpl,flow/stitch.tcl))
 $(eval $(call stage,3_2_repair,3_1_gpl,repair,))
 $(eval $(call stage,3_3_dpl,3_2_repair,dpl,))
 $(eval $(call layout_stage,4_1_cts,3_3_dpl,cts,,$(FLOW_CORES)))
-$(eval $(call layout_stage,5_1_grt,4_1_cts,grt,,$(FLOW_CORES)))
+$(eval $(call layout_stage,5_1_grt,4_1_cts,grt,flow/diodes.tcl,$(FLOW_CORES)))
 $(eval $(call layout_stage,5_2_route,5_1_grt,route,,$(ROUTE_CORES)))
 $(eval $(call layout_stage,5_3_antenna,5_2_route,antenna,flow/reroute.tcl,$(ROUTE_CORES)))
-$(eval $(call layout_stage,5_4_eco,5_3_antenna,eco,flow/reroute.tcl flow/rc_corners.tcl,$(ROUTE_CORES)))
+$(eval $(call layout_stage,5_4_eco,5_3_antenna,eco,flow/reroute.tcl flow/rc_corners.tcl flow/diodes.tcl,$(ROUTE_CORES)))
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_antenna.spef
 $(eval $(call layout_stage,6_final,5_4_eco,final,flow/rc_corners.tcl,$(FLOW_CORES)))
 

@@ -407,6 +407,17 @@ fill for Activ, GatPoly, Metal1 to Metal5 and both top metals is added
 to the GDS in the block's top cell, where room allows (the fill places
 no GatPoly shape).
 
+The SRAM abstracts hold neither the gates behind an input nor the
+macro's own wire, so the router's antenna check cannot judge a net that
+reaches an SRAM. Every SRAM input and every gate that an SRAM output
+drives therefore gets an sg13g2_antennanp beside it before the last
+global route, after the repairs of that stage, so that no hold buffer
+parts a diode from its pin. The ECO gives a diode to each pin that its
+own repairs and buffers move to a new net. The GDS is then checked with
+a stricter copy of the kit's antenna deck (``make antenna-strict``),
+which reads the SRAM layouts and counts a diode or driver only from the
+layer that joins it.
+
 Nets that detailed routing leaves over the antenna ratio get diodes
 alone, in up to three rounds, since jumpers would cut wires that the
 detailed router drew. In each round, and in the ECO stage, every routed

@@ -153,8 +153,8 @@ views-b: eco-b gds-b
 
 # The patched tree and its synthesis, the ECO on A's final database, B's
 # GDS and views; then the command on B, the scan flush on B's database,
-# the layer XOR against A with its bad case, and the ECO's bad cases.
-# Each check runs even when an earlier one fails.
+# the layer XOR against A with its bad case, the ECO's bad cases and the
+# strict antenna check. Each check runs even when an earlier one fails.
 signoff-b: stepping-b stepping-b-synth eco-b gds-b views-b
 	@status=0; \
 	$(B_SIGNOFF) --record || status=1; \
@@ -163,4 +163,5 @@ signoff-b: stepping-b stepping-b-synth eco-b gds-b views-b
 	$(MAKE) --no-print-directory xor xor-bad XOR_REFERENCE=$(A_FLOW_BUILD)/6_final.gds \
 	  XOR_LAYOUT=$(B_FLOW_BUILD)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory eco-b-bad || status=1; \
+	$(MAKE) --no-print-directory antenna-strict-b || status=1; \
 	exit $$status

@@ -96,6 +96,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $macro_buffers macro outputs buffered"
 
+# Diodes for pins that the repairs and the buffers above moved to new
+# nets
+source flow/diodes.tcl
+set diodes [sram_pin_diodes]
+puts "eco: $diodes diodes at SRAM pins"
+
 detailed_placement
 unlock_cells $cells
 set nets [destroy_new_cell_wires $cells]
@@ -120,6 +126,6 @@ lassign [antenna_rounds $markers $report_dir/5_4_eco_drc.rpt $report_dir/5_4_ant
 set antennas [ant::antenna_violation_count]
 check_placement -verbose
 
-set stage_notes [list "macro outputs buffered" $macro_buffers "router markers" $markers \
+set stage_notes [list "macro outputs buffered" $macro_buffers "SRAM pin diodes" $diodes "router markers" $markers \
   "antenna nets" $antennas "antenna rounds" $rounds "nets routed again" $nets]
 finish_stage 5_4_eco

@@ -47,6 +47,12 @@ repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) \
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent 5 -verbose
 
+# SRAM pin diodes go in after the last placement repairs, so that no
+# hold buffer parts a diode from its pin
+source flow/diodes.tcl
+set diodes [sram_pin_diodes]
+puts "grt: $diodes diodes at SRAM pins"
+
 detailed_placement
 set overflow [route_globally 5_1_congestion.rpt]
 
@@ -58,5 +64,5 @@ repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA
 check_placement -verbose
 
 estimate_parasitics -global_routing
-set stage_notes [list "global route overflow" $overflow]
+set stage_notes [list "global route overflow" $overflow "SRAM pin diodes" $diodes]
 finish_stage 5_1_grt

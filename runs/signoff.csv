@@ -1,19 +1,19 @@
 name,figure,value
 bahia_cfar,bench_latency_cycles,470
 bahia_cfar,bench_shot_cycles,520
-bahia_cfar,cell_area_um2,2.15482e+06
+bahia_cfar,cell_area_um2,2.16402e+06
 bahia_cfar,core_area_um2,4.75701e+06
 bahia_cfar,die_area_um2,4.96093e+06
 bahia_cfar,excepted_endpoints,12
 bahia_cfar,exceptions,9
-bahia_cfar,hold_slack_ns,0.064694
+bahia_cfar,hold_slack_ns,0.056467
 bahia_cfar,max_delays_ns,18.333
 bahia_cfar,period_ns,8.333
-bahia_cfar,power_mw,107.199
-bahia_cfar,setup_slack_ns,0.381892
+bahia_cfar,power_mw,107.25
+bahia_cfar,setup_slack_ns,0.295235
 bahia_cfar,synth_cells,149692
 bahia_cfar,timed_endpoints,106484
-bahia_cfar,wire_length_um,5.76509e+06
+bahia_cfar,wire_length_um,5.78694e+06
 bahia_cfar-b,bench_latency_cycles,470
 bahia_cfar-b,bench_shot_cycles,520
 bahia_cfar-b,cell_area_um2,2.15482e+06

@@ -133,6 +133,10 @@ Open:
 - The release-bar runs of release 2.0 fail on the size check alone (A
   30 passed, B 31 passed; runs/release-2.0.rst). The derivatives had no
   release-bar run.
+- The strict antenna check (`make antenna-strict`) has run on A's and
+  B's GDS only. The derivatives' flows place no SRAM pin diodes, and
+  their GDS have not been checked with it, so nets into and out of their
+  SRAMs may break the antenna rule although sign-off passes them.
 - Synthesis merges the hub's and the four lanes' reset synchronizer
   stages into one register (runs/sizing.rst), so one register drives
   about 15,000 reset pins where the plan (section 5) has one stage per
@@ -410,6 +414,9 @@ Open:
   flush with one chain cut, which must fail
 - the GDS stream of a small DEF with a LEF via, and of one with a via
   that no LEF defines, which must fail (`make gds-bad`)
+- the strict antenna check on an inverter with a 100 um2 Metal2 plate on
+  its input, which must fail, and on the same layout with a diode on the
+  plate, which must pass (`make antenna-strict-bad`)
 - the derivative's pin check on A's views and on a LEF with one pin
   moved, which must fail (`make lp-pin-check-bad`)
 - the speed grade's bench on its patched tree at 7.143 ns (`make
@@ -436,9 +443,12 @@ databases and B's source stamp (`make release-inputs`,
 `release-sa-inputs`, `release-b-sources` and their failing cases) pass
 at the release commits 384d165, 524c3ee, 0a7aed9 and d5fe65d. The
 masking corrections changed those inputs, so CI no longer runs them.
-CI runs the input check of release 2.0 (`make release-2.0-inputs`) and
-the failing cases of its input and database checks
-(`release-2.0-inputs-bad`, `release-2.0-databases-bad`).
+The input check of release 2.0 (`make release-2.0-inputs`) passes at
+commit 03cf49f. The SRAM pin diodes of A's flow and the strict antenna
+check in B's sign-off changed five of its inputs (flow.mk,
+flow/repair.tcl, flow/grt.tcl, flow/eco.tcl and eco/layout_b.mk), so it
+now fails on those five, and CI runs only the failing case of the
+database check (`release-2.0-databases-bad`).
 
 .ci/run calls it on a clean clone with an empty HOME.
 
@@ -446,7 +456,8 @@ the failing cases of its input and database checks
 then runs the full `signoff run` and the project's own checks on the
 final database: the scan flush, the four-state reset simulation, the
 floorplan check (utilization, pins, macros, spares), the path report
-with the reserves and the clock tree report, and records the sign-off
+with the reserves, the clock tree report and the strict antenna check of
+the GDS, and records the sign-off
 figures in runs/signoff.csv (written by `signoff run --record`). In
 release-1.0, on a clean clone, the stages took 1 h 34 min from synthesis
 to the GDS on 6 to 12 threads, the views and picture 8 minutes, the
@@ -484,7 +495,8 @@ It runs outside CI.
 | `make sizing-units` | cell count, flip-flops and area of each unit |
 | `make signoff` | everything above and the full sign-off run |
 | `make eco-b`, `gds-b`, `views-b` | B's metal-only ECO on A's final database, its GDS and its views in build/views_b |
-| `make signoff-b` | B's sign-off run, scan flush, layer XOR against A with its bad case, and the ECO's bad cases |
+| `make signoff-b` | B's sign-off run, scan flush, layer XOR against A with its bad case, the ECO's bad cases and the strict antenna check |
+| `make antenna-strict`, `antenna-strict-b`, `antenna-strict-bad` | the kit's antenna deck, made stricter, on A's and B's GDS with the SRAM layouts (report in build/antenna), and on a small layout without and with a diode, of which the first must fail |
 | `make release` | A and B from one build: each sign-off, then each run with the release bars, one after another |
 | `make release-2.0-inputs`, `release-2.0-inputs-bad`, `release-2.0-databases`, `release-2.0-databases-bad` | the stage inputs of the six designs against release 2.0's checksums (commit 92a82df), and their six final databases, which must be built (runs/release-2.0.rst gives the commands of the release runs); each `-bad` form must fail |
 | `make release-inputs`, `release-inputs-bad` | A's and B's stage inputs against their release 1.0 checksums, and a copy with one edited script, which must fail |
