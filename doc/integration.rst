@@ -24,6 +24,16 @@ Their sign-off ends in SIGNOFF OPEN with only the size check open
 (73,588 logic cells for A and 73,502 for B, against at most 49,500),
 and every other check that applies passes.
 
+Route-9 has eight nets into three SRAMs over the antenna ratio of 200,
+six of them over the allowance of 220, which sign-off does not see
+(runs/route-10.rst). A's database of record is therefore run route-10,
+laid out again with an antenna diode at every SRAM pin. Its views in
+views/ are route-10's, and its sign-off figures differ from route-9's as
+follows: clk_core setup +0.295 ns, hold +0.056 ns, removal +0.152 ns,
+power 107.3 mW, skew 0.771 ns, routed utilization 61.0%. B has not yet
+been rebuilt on route-10 (runs/eco-b-6.rst), so views/b and B's figures
+remain eco-b-5's, on route-9.
+
 2. Outline
 ==========
 

@@ -382,7 +382,7 @@ builder builds each gated subtree on its own and pads the free branches
 to the deepest one, so the subtrees of the 445 gates arrive over about
 0.6 ns, and registers behind two nested gates arrive last
 (runs/clock-1.rst). The closure target of 0.40 ns of clk_core skew at
-the slow corner is not met (0.769 ns in route-9's sign-off, section
+the slow corner is not met (0.771 ns in route-10's sign-off, section
 10), and what limits it is in runs/route-6.rst.
 
 Port budgets count from the mean clock arrival at the registers. Once
@@ -445,17 +445,17 @@ block, macros by their Liberty, in every mode and corner.
 10. Measured figures
 ====================
 
-The figures below were measured in run route-9 on the current RTL. It
-repeated the ECO stage of run route-8, with one SRAM output buffered,
-and the stages after it, so the synthesis and floorplan figures are
-route-8's. Both runs were made in the working copy; release 2.0
-(runs/release-2.0.rst) rebuilt route-9's final database byte for byte
-on a clean clone and signed it off again with the same figures. The sign-off run ends in SIGNOFF OPEN, with only the size
-check open. Each figure names its source, and timing of the routed
-block comes from the sign-off run, with parasitics extracted at every
-corner. The runs are recorded in runs/route-8.rst and runs/route-9.rst.
+The figures below were measured in run route-10 on the current RTL,
+laid out from synthesis with the SRAM pin diodes of section 9.2. Its
+synthesis and floorplan equal those of run route-8, and its stages to
+the clock tree equal those of route-9. It was made in the working copy.
+The sign-off run ends in SIGNOFF OPEN, with only the size check open.
+Each figure names its source, and timing of the routed block comes from
+the sign-off run, with parasitics extracted at every corner. The runs
+are recorded in runs/route-8.rst, runs/route-9.rst and
+runs/route-10.rst.
 
-.. table:: Measured figures of route-9
+.. table:: Measured figures of route-10
 
    ==================================  ======================  ==========================  ==========================
    Figure                              Plan                    Measured                    Source
@@ -468,22 +468,22 @@ corner. The runs are recorded in runs/route-8.rst and runs/route-9.rst.
    Core                                2,575 x 1,288 um        3,084.48 x 1,542.24 um      sign-off
    Die                                 \-                      3,124.80 x 1,587.60 um      sign-off
    Utilization at floorplan            52%                     52.5%                       floorplan stage
-   Utilization routed, no row fill     \-                      60.8%                       sign-off
-   Spare groups and area               about 2.9%              496 groups, 3.41%           floorplan check
+   Utilization routed, no row fill     \-                      61.0%                       sign-off
+   Spare groups and area               about 2.9%              496 groups, 3.40%           floorplan check
    Shot period                         520 cycles at R = 6     520 cycles                  sign-off bench
    Shot latency, workload run          at most 1,000 cycles    470 cycles                  sign-off bench
    Shot latency, worst case            at most 1,000 cycles    770 cycles                  sign-off bench
-   clk_core setup WNS                  met                     +0.382 ns                   sign-off
+   clk_core setup WNS                  met                     +0.295 ns                   sign-off
    clk_cap setup WNS                   met                     met                         sign-off
-   Hold WNS                            met                     +0.065 ns                   sign-off
-   Removal WNS                         met                     +0.150 ns                   sign-off
+   Hold WNS                            met                     +0.056 ns                   sign-off
+   Removal WNS                         met                     +0.152 ns                   sign-off
    Clock insertion, clk_core           \-                      3.33 ns slow, 1.34 ns fast  clock report
-   Clock skew, clk_core, slow          \-                      0.807 ns                    clock report
-   Port register spread, clk_core      \-                      0.100 ns                    clock report
-   Masker write data reserve           at least 0.6 ns         3.426 ns                    path report
-   Masker FIFO input reserve           at least 0.6 ns         3.230 ns                    path report
+   Clock skew, clk_core, slow          \-                      0.810 ns                    clock report
+   Port register spread, clk_core      \-                      0.111 ns                    clock report
+   Masker write data reserve           at least 0.6 ns         3.411 ns                    path report
+   Masker FIFO input reserve           at least 0.6 ns         3.227 ns                    path report
    Static IR drop, worst rail          at most 3%              0.154%                      sign-off
-   Power, workload run, typical        \-                      107.2 mW                    sign-off
+   Power, workload run, typical        \-                      107.3 mW                    sign-off
    ==================================  ======================  ==========================  ==========================
 
 The cell count is 2.2 times the plan's figure at every legal value of

@@ -135,11 +135,8 @@ global_route -verbose
 
 # Antennas are mended by layer changes alone. The command wants a diode
 # cell, but with -jumper_only it places none, which the cell count shows.
-# The margin is 50%, above the flow's 30%, because on route-10 a
-# rewired net that global routing put within the 30% margin came out of
-# detailed routing at 207.85 on Metal3, and no diode can be added here.
 set cells [llength [$block getInsts]]
-repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 50
+repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 if {[llength [$block getInsts]] != $cells} {
   utl::error FLW 101 "antenna repair added cells"
 }

@@ -26,11 +26,23 @@ or diode that only a higher metal joins. A stricter copy of that deck
 (``make antenna-strict``, antenna.mk), which counts a layer's metal as
 zero only for a gate that a diode or driver joins at that layer and
 reads the SRAM layouts in the merged GDS, was run on route-9's GDS from
-the clean-clone rebuild:
+the clean-clone rebuild. Each net shows as two gate polygons, one line
+each below, with the instance that holds the gate (found by location in
+the final database). All eight nets end at gates inside three SRAMs:
 
 .. code-block:: text
 
-   @ROUTE9_REPORT@
+   antenna: gates over 200          16
+   antenna: gates over 220          12
+   FAIL Ant.b_Metal3            254.2  (2486.1,1393.425)  lane[1].u_lane.bank[0].u_sram.u_macro
+   FAIL Ant.b_Metal3            232.8  (2462.13,188.34)   lane[3].u_lane.bank[0].u_sram.u_macro
+   FAIL Ant.b_Metal3            231.2  (2917.44,1380.79)  lane[1].u_lane.bank[1].u_sram.u_macro
+   FAIL Ant.b_Metal3            223.4  (2435.1,188.34)    lane[3].u_lane.bank[0].u_sram.u_macro
+   FAIL Ant.b_Metal3            222.6  (2432.55,188.34)   lane[3].u_lane.bank[0].u_sram.u_macro
+   FAIL Ant.b_Metal3            220.9  (2459.07,192.575)  lane[3].u_lane.bank[0].u_sram.u_macro
+   STANDS Ant.b_Metal4          208.1  (2928.66,1393.425) lane[1].u_lane.bank[1].u_sram.u_macro
+   STANDS Ant.b_Metal3          203.6  (2486.1,188.34)    lane[3].u_lane.bank[0].u_sram.u_macro
+   ANTENNA CHECK FAILED
 
 Fix
 ===
@@ -84,14 +96,64 @@ clean-clone rebuild of route-9.
 Strict antenna check
 ====================
 
+``make antenna-strict`` on route-10's GDS passes. No SRAM gate is over
+the ratio. The one net over 200 ends at a scan flop's input, which the
+router's check passes with the same rule, and it stands within the
+allowance of 220:
+
 .. code-block:: text
 
-   @ROUTE10_REPORT@
+   antenna: gates over 200          2
+   antenna: gates over 220          0
+   antenna: markers of other rules 0
+   STANDS Ant.b_Metal3          200.2  (1427.95,522.23)   lane[2].u_lane.u_detector_fifo.word[12].data[9]_reg
+   ANTENNA CHECK PASSED
 
 Sign-off
 ========
 
-@SIGNOFF@
+The steps of ``make signoff`` after its prerequisites ran one by one:
+``signoff run signoff/bahia_cfar.toml -j 8 --record``, then the scan
+flush, reset check, floorplan check, path report, clock report and the
+views' failing cases, all of which pass. The strict antenna check ran
+apart, as above. Sign-off ends in SIGNOFF OPEN with 29 checks passed and
+only the size check open.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 146 s
+   PASS  electrical   28 of 28 items passed, 419 s
+   SIGNOFF OPEN bahia_cfar (not signed off): 29 passed; open: size;
+   not applicable: frozen, levels, faults, record
+
+.. table:: Sign-off figures of route-10 and route-9
+
+   ==================================  ====================  ====================
+   Figure                              route-10              route-9
+   ==================================  ====================  ====================
+   clk_core setup, slow corner         +0.295 ns             +0.382 ns
+   Hold, fast corner                   +0.056 ns             +0.065 ns
+   Removal, fast corner, test modes    +0.152 ns             +0.150 ns
+   clk_core skew, slow (sign-off)      0.771 ns              0.769 ns
+   Power, workload run, typical        107.3 mW              107.2 mW
+   Static IR drop                      0.154%                0.154%
+   Coverage, lines and branches        99.26% and 98.11%     99.26% and 98.11%
+   Mutants caught                      90% and 95%           90% and 95%
+   Utilization, routed                 61.0%                 60.8%
+   DRC, LVS                            clean, 11 of 11       clean, 11 of 11
+   ==================================  ====================  ====================
+
+The worst setup path moved from the ingress copy clock gate to lane 3's
+detector FIFO read pointer (read_pointer[0] to read_pointer[3], +0.295
+ns), after the diodes changed the legalization and repairs from the
+global-route stage on. The SRAM read
+paths keep +0.614 ns or more, and the reserves are 3.411 and 3.227 ns.
+
+.. code-block:: text
+
+   clock     corner   sinks   min (ns)   max (ns)  mean (ns)  skew (ns)    ports spread (ns)
+   clk_core  slow     16570      2.887      3.697      3.331      0.810      170      0.111
+   clk_core  fast     16570      1.147      1.485      1.340      0.338      170      0.058
 
 Not run or left out: the kit's extra DRC rules, DRC and LVS inside the
 SRAMs, and glitch power, as in route-9. The strict deck ran on A's and

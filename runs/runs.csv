@@ -83,3 +83,5 @@ release-2.0-b,2026-12-28,92a82df,6_final,0.385,0.000,,0.067,0,0,2154818,60.8,"re
 release-2.0-lp,2026-12-28,92a82df,6_final,0.549,0.000,2.394,0.075,0,0,1935557,55.1,"release 2.0, bahia_cfar-lp: clean clone, nice 19; final database equal to lp-6's byte for byte; make signoff-lp SIGNOFF OPEN (29 passed, size open; goals pass); own checks pass (release-2.0.rst)"
 release-2.0-sa,2026-12-28,92a82df,6_final,0.500,0.000,2.594,0.081,0,0,1820110,67.4,"release 2.0, bahia_cfar-sa: clean clone, nice 19; final database equal to sa-7's byte for byte; make signoff-sa SIGNOFF OPEN (29 passed, size open; goals pass); own checks pass (release-2.0.rst)"
 release-2.0-sa-c,2026-12-28,92a82df,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"release 2.0, bahia_cfar-sa-c: same clone after sa; final database equal to sa-c-7's byte for byte; make signoff-sa-c SIGNOFF OPEN (30 passed, size open; goals pass); own checks pass (release-2.0.rst)"
+route-10,2026-12-29,5570ca8,6_final,0.295,0.000,,0.056,0,0,2164020,61.0,"A from synthesis with an antenna diode at every SRAM input and every gate an SRAM output drives (1685 diodes); route 0 markers, 0 antenna nets; SIGNOFF OPEN (29 passed, size open); strict antenna check passes (2 gates at 200.2, none over 220; route-9 rebuilt on a clean clone: 12 over 220, worst 254.2); own checks pass; working copy (route-10.rst)"
+eco-b-6,2026-12-29,5570ca8,b_2_route,,,,,0,0,,,"B on route-10: rewiring of 286 nets, route in 3 rounds to 0 markers but 1 antenna net (lane 3 masker write data bit 12 at a spare NOR2 input, 207.85 on Metal3 against 200); stopped with FLW-0102; a jumper margin of 50% gave the same net and was dropped; no B on route-10 (eco-b-6.rst)"

@@ -13,12 +13,12 @@ single-port 256x16 envelope table.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run route-9 (`make
+The picture shows the routed block of run route-10 (`make
 picture-layout`, flow/picture.tcl), without the top-metal power grid. Each lane has its
 own colour and sits next to its two residual banks: lanes 0 and 1 in the
 north row, lanes 2 and 3 in the south row. The hub (ingress, egress and
 envelope table) lies in the middle band, and the pass-through registers
-(red) at the two ends of the corridor. The clock wiring of route-9 is in
+(red) at the two ends of the corridor. The clock wiring of route-10 is in
 doc/img/clock_tree.png.
 
 ## Status
@@ -26,19 +26,28 @@ doc/img/clock_tree.png.
 **No level is signed off.** The designs below carry the masker's rules
 of the interface specification (kept targets and strong count in
 section 6.3, the pass-2 target in section 6.4, the B clamp in section
-9.1) and form release 2.0 (runs/release-2.0.rst): each was rebuilt and
-signed off on a clean clone of the release commit's inputs, and each
-final database equals, byte for byte, the one of the run named below
+9.1). A (route-10) has an antenna diode at every SRAM pin and passes
+the strict antenna check of its GDS (`make antenna-strict`), which
+route-9 failed with 12 gates inside three SRAMs over the ratio. **B is
+not yet rebuilt on route-10**: its ECO (eco-b-6) stops at its route,
+where one rewired net reads 207.85 on Metal3 against 200, and a
+metal-only change can add no diode, so `make signoff-b` stops there.
+The B of record, eco-b-5, is an ECO of route-9, without the SRAM pin
+diodes. The four derivatives form
+release 2.0 (runs/release-2.0.rst): each was rebuilt and signed off on
+a clean clone of the release commit's inputs, and each final database
+equals, byte for byte, the one of the run named below
 (signoff/release-2.0-databases.sha256; the stage inputs in
-signoff/release-2.0-inputs.sha256).
+signoff/release-2.0-inputs.sha256). Release 2.0's A and B are route-9
+and eco-b-5.
 Sign-off ends in SIGNOFF OPEN at best, because the size check is open
 for every configuration: A's synthesis has 73,588 logic cells against
 at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
 
 | Design | Run | State |
 |---|---|---|
-| A, bahia_cfar | route-9 (runs/route-8.rst, runs/route-9.rst) | laid out; `make signoff` SIGNOFF OPEN, 29 passed, size open; setup +0.382 ns, hold +0.065 ns, power 107.2 mW, skew 0.769 ns (sign-off); own checks pass |
-| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst) | metal-only ECO of route-9; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
+| A, bahia_cfar | route-10 (runs/route-10.rst) | laid out with SRAM pin diodes; sign-off SIGNOFF OPEN, 29 passed, size open; setup +0.295 ns, hold +0.056 ns, power 107.3 mW, skew 0.771 ns (sign-off); own checks pass, strict antenna check passes (2 gates at 200.2, none over 220) |
+| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst); eco-b-6 (runs/eco-b-6.rst) failed | eco-b-5: metal-only ECO of route-9, without SRAM pin diodes; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
 | Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
 | Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst, runs/hs-9.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass; hs-9 rebuilt the same final database on a clean clone |
 | Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
@@ -52,39 +61,39 @@ of the design before the corrections and carry both defects. Their
 scripts and checks run at their release commits 384d165, 524c3ee,
 0a7aed9 and d5fe65d, and the C stepping of run sa-c-1 at a65a5ab.
 
-The figures of A below are from route-9 and its synthesis and
-floorplan in route-8, and those of B from eco-b-5 on route-9. The
+The figures of A below are from route-10, whose synthesis and
+floorplan equal route-8's, and those of B from eco-b-5 on route-9. The
 block ships as stepping A and as stepping B, a
 metal-only ECO of A with two egress changes (interface specification,
 section 9).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot period | at most 1,024 cycles | 520 cycles | route-9 sign-off bench, workload |
-| Shot latency, egress ready | last end-of-shot word within 1,000 cycles of the later of the last beat's transfer and the previous shot's last end-of-shot word | 770 cycles worst (`bench_max_latency_cycles`, the masking run's worst-case shots offered one per 1,024 cycles, every re-run CUT a detection); 470 cycles in the workload run | route-9 sign-off bench |
+| Shot period | at most 1,024 cycles | 520 cycles | route-10 sign-off bench, workload |
+| Shot latency, egress ready | last end-of-shot word within 1,000 cycles of the later of the last beat's transfer and the previous shot's last end-of-shot word | 770 cycles worst (`bench_max_latency_cycles`, the masking run's worst-case shots offered one per 1,024 cycles, every re-run CUT a detection); 470 cycles in the workload run | route-10 sign-off bench |
 | Cell count | about 33,000 cells; the size check allows 49,500 | 73,588 logic cells, 16,333 flops (`REF_CELLS` = 6), not met | route-8 synthesis, sign-off size (open) |
-| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; route-9 sign-off goals |
-| Utilization | 52% at floorplan | 52.5% planned at the frozen outline; 60.8% routed without row fill | route-8 floorplan, route-9 floorplan check |
-| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.382 ns | route-9 sign-off |
-| clk_cap setup | met at 10.0 ns | met in every mode and corner | route-9 sign-off |
-| Hold, every mode and corner | met, +0.030 ns asked for | +0.065 ns (fast corner) | route-9 sign-off |
-| Recovery and removal | met, +0.030 ns asked for | removal +0.150 ns (fast, shift and capture), recovery +3.136 ns | route-9 sign-off |
-| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | route-9 sign-off |
-| Masker write data reserve | at least 0.6 ns | 3.426 ns | route-9 path report |
-| Masker FIFO input reserve | at least 0.6 ns | 3.230 ns | route-9 path report |
-| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.333 ns mean, skew 0.807 ns (sign-off 0.769; target 0.40, not met), port spread 0.100 ns (slow) | route-9 clock report and sign-off |
-| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout (route-8: one SRAM output at 74.7 fF, now buffered) | route-9 sign-off |
-| Power | - | 107.2 mW, workload run, typical corner | route-9 sign-off |
-| Static IR drop | at most 3% per rail | 0.138% (1.66 mV) VDD, 0.154% (1.84 mV) VSS | route-9 sign-off |
-| Routing, antennas, parasitics | clean | 0 markers, antennas clean, every loaded net extracted | route-9 sign-off |
-| DRC and LVS | clean, no waiver | main and density decks clean; LVS passes (SRAMs as black boxes); the kit's extra rules not run | route-9 sign-off |
-| Hand-off views | rebuilt views equal the committed ones | 6 of 6 | route-9 sign-off rebuilt |
-| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.41%, every cell covered | route-9 floorplan check |
-| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,365, 2,363 and 276 flops; flush passes at 25 MHz | route-9 scan flush |
-| Four-state reset | no control output unknown after reset | passes | route-9 reset-xcheck |
-| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (12 bench runs, 24 gate-level runs) | route-9 sign-off |
-| Line and branch coverage | at least 90% | 99.26% and 98.11% | route-9 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | route-9 sign-off |
+| Outline | 52% utilization, 2:1 | die 3,124.80 x 1,587.60 um (4,960,932 um2, goal at most 4,961,000) | route-1 floorplan, frozen; route-10 sign-off goals |
+| Utilization | 52% at floorplan | 52.5% planned at the frozen outline; 61.0% routed without row fill | route-8 floorplan, route-10 floorplan check |
+| clk_core setup, slow corner, max RC | met at 8.333 ns | +0.295 ns | route-10 sign-off |
+| clk_cap setup | met at 10.0 ns | met in every mode and corner | route-10 sign-off |
+| Hold, every mode and corner | met, +0.030 ns asked for | +0.056 ns (fast corner) | route-10 sign-off |
+| Recovery and removal | met, +0.030 ns asked for | removal +0.152 ns (fast, shift and capture), recovery +3.131 ns | route-10 sign-off |
+| Shift and capture modes at 25 MHz | met | setup, hold, recovery and removal met | route-10 sign-off |
+| Masker write data reserve | at least 0.6 ns | 3.411 ns | route-10 path report |
+| Masker FIFO input reserve | at least 0.6 ns | 3.227 ns | route-10 path report |
+| Clock trees | fanout 8, port registers near the mean arrival | clk_core insertion 3.331 ns mean, skew 0.810 ns (sign-off 0.771; target 0.40, not met), port spread 0.111 ns (slow) | route-10 clock report and sign-off |
+| Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout (the ECO buffers one SRAM output, 64.5 fF at its extraction) | route-10 sign-off |
+| Power | - | 107.3 mW, workload run, typical corner | route-10 sign-off |
+| Static IR drop | at most 3% per rail | 0.138% (1.66 mV) VDD, 0.154% (1.84 mV) VSS | route-10 sign-off |
+| Routing, antennas, parasitics | clean | 0 markers, sign-off's antenna check clean, every loaded net extracted; strict antenna check on the GDS: 2 gates at 200.2 on Metal3 (a scan flop's input), none over 220 (route-9: 12 gates over 220, worst 254.2, all inside SRAMs) | route-10 sign-off and `make antenna-strict` |
+| DRC and LVS | clean, no waiver | main and density decks clean; LVS passes (SRAMs as black boxes); the kit's extra rules not run | route-10 sign-off |
+| Hand-off views | rebuilt views equal the committed ones | 6 of 6 | route-10 sign-off rebuilt |
+| Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.40%, every cell covered | route-10 floorplan check |
+| Scan | 8 chains, chain 7 on clk_cap, spares on chains | 6 x 2,365, 2,363 and 276 flops; flush passes at 25 MHz | route-10 scan flush |
+| Four-state reset | no control output unknown after reset | passes | route-10 reset-xcheck |
+| Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (12 bench runs, 24 gate-level runs) | route-10 sign-off |
+| Line and branch coverage | at least 90% | 99.26% and 98.11% | route-10 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | route-10 sign-off |
 | B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 304 nets changed, 0 of 5,767 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; write data bit 0 setup +1.935 ns and hold +0.298 ns or more (func); equivalence passes; SIGNOFF OPEN, 30 passed, size open (73,502 logic cells) | eco-b-5 |
 
 Notes on what the passes cover, from the sign-off run's own notes:
@@ -127,12 +136,12 @@ Open:
 
 - The size check: 73,588 logic cells against at most 49,500 at every
   legal `REF_CELLS` value (signoff/pending, plan section 10).
-- The clk_core skew target of 0.40 ns is not met (0.769 ns in route-9's
-  sign-off), and the hold buffer count is higher than route-3's (1,179
-  in route-9's ECO against 661); what limits both is in runs/route-6.rst.
+- The clk_core skew target of 0.40 ns is not met (0.771 ns in route-10's
+  sign-off), and the hold buffer count is higher than route-3's (1,184
+  in route-10's ECO against 661); what limits both is in runs/route-6.rst.
 - The release-bar runs of release 2.0 fail on the size check alone (A
-  30 passed, B 31 passed; runs/release-2.0.rst). The derivatives had no
-  release-bar run.
+  30 passed, B 31 passed; runs/release-2.0.rst). The derivatives,
+  and route-10 had no release-bar run.
 - The strict antenna check (`make antenna-strict`) has run on A's and
   B's GDS only. The derivatives' flows place no SRAM pin diodes, and
   their GDS have not been checked with it, so nets into and out of their
