@@ -53,7 +53,18 @@ What is open
 ============
 
 B is not rebuilt on route-10. The B of record stays eco-b-5, the ECO of
-route-9, without the SRAM pin diodes. Routes that stay within the rule
+route-9, without the SRAM pin diodes. ``make antenna-strict-b`` on the
+GDS of a clean-clone rebuild of eco-b-5 (final database 7e6676f2...,
+equal to eco-b-5's) fails with route-9's faults:
+
+.. code-block:: text
+
+   antenna: gates over 200          16
+   antenna: gates over 220          12
+   FAIL Ant.b_Metal3            254.2  (2486.1,1393.425)
+   ANTENNA CHECK FAILED
+
+Routes that stay within the rule
 with a metal-only change are still to be found: a nearer spare NOR2 for
 this tap, or a repeater on the net as the far taps have, chosen by the
 ECO script rather than by hand. Until then ``make signoff-b`` stops at

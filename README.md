@@ -33,7 +33,9 @@ not yet rebuilt on route-10**: its ECO (eco-b-6) stops at its route,
 where one rewired net reads 207.85 on Metal3 against 200, and a
 metal-only change can add no diode, so `make signoff-b` stops there.
 The B of record, eco-b-5, is an ECO of route-9, without the SRAM pin
-diodes. The four derivatives form
+diodes, and fails the strict check as route-9 does (12 gates over 220,
+worst 254.2, on a clean-clone rebuild equal to eco-b-5). The four
+derivatives form
 release 2.0 (runs/release-2.0.rst): each was rebuilt and signed off on
 a clean clone of the release commit's inputs, and each final database
 equals, byte for byte, the one of the run named below
@@ -47,7 +49,7 @@ at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
 | Design | Run | State |
 |---|---|---|
 | A, bahia_cfar | route-10 (runs/route-10.rst) | laid out with SRAM pin diodes; sign-off SIGNOFF OPEN, 29 passed, size open; setup +0.295 ns, hold +0.056 ns, power 107.3 mW, skew 0.771 ns (sign-off); own checks pass, strict antenna check passes (2 gates at 200.2, none over 220) |
-| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst); eco-b-6 (runs/eco-b-6.rst) failed | eco-b-5: metal-only ECO of route-9, without SRAM pin diodes; `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
+| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst); eco-b-6 (runs/eco-b-6.rst) failed | eco-b-5: metal-only ECO of route-9, without SRAM pin diodes, strict antenna check fails (12 gates over 220); `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
 | Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
 | Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst, runs/hs-9.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass; hs-9 rebuilt the same final database on a clean clone |
 | Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
