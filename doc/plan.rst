@@ -512,7 +512,11 @@ needs a spare flop, two gates and a MUX2 per lane, and the flop's reset
 pin joins the core reset. A count, load or end signal whose nearest
 carrier lies more than 200 um from the lane's spare group reaches it
 through spare inverters spaced at most 200 um apart, so that no long new
-wire ends on a single gate input. Because both changes add logic to a lane
+wire ends on a single gate input. The write data registers of a lane
+lie up to 300 um apart, so the clamp tree's cells are taken along the
+way from them to bit 0, each wire within the same 200 um, or less into a
+gate smaller than an inverter's in proportion to its gate area.
+Because both changes add logic to a lane
 path, A keeps at least 0.6 ns of setup slack on the masker write data
 and on the masker FIFO input. Bit 15 of the end-of-shot word already
 has its FIFO storage and egress path, because it sits on an amplitude

@@ -108,7 +108,8 @@ gds-b: $(B_FLOW_BUILD)/6_final.gds
 # A clock wire moved by one track in the B DEF must fail the comparison
 # on that net. Lane 0's word mux legs swapped, its clamp NOR on one bit
 # twice and its load end taken one inverter early must each fail the
-# logic check of the rewiring, in a folder of their own.
+# logic check of the rewiring, and its clamp tree started at lane 3's
+# write data must fail the reach check, each in a folder of their own.
 B_BAD = $(B_ECO_WORK)/bad
 
 # A bad case of the ECO script, which must stop with the given error.
@@ -137,6 +138,7 @@ eco-b-bad:
 	$(call b_bad_case,swapped_legs,bad case: lane 0 word mux legs swapped,FLW-0086.*lane 0: overflow logic wrong,the swapped mux legs)
 	$(call b_bad_case,clamp_input,bad case: lane 0 clamp NOR takes bit 1 twice,FLW-0087.*lane 0: write data bit 0,the clamp NOR with bit 1 twice)
 	$(call b_bad_case,short_chain,bad case: lane 0 load end taken one inverter early,FLW-0086.*lane 0: overflow logic wrong,the load end one inverter short)
+	$(call b_bad_case,far_clamp,bad case: lane 0 clamp tree started at lane 3,FLW-0097.*eco_b_lane0_,the clamp tree started at lane 3)
 
 # --------------------------------------------------------------
 # Hand-off views and sign-off of B
