@@ -351,11 +351,13 @@ release-sa-inputs-list:
 # committed views, make files and sign-off configurations. The Makefile
 # and signoff/pending are left out, since the release checks and the
 # open items' text may follow later; README, doc and runs hold no stage
-# input. Each listed file must still equal the release commit's. The
-# SRAM pin diodes of A's flow and the strict antenna check of B's
-# sign-off changed flow.mk, flow/repair.tcl, flow/grt.tcl, flow/eco.tcl
-# and eco/layout_b.mk since, so release-2.0-inputs now fails on those
-# five and is not part of ci.
+# input. Each listed file must still equal the release commit's. Since
+# then the SRAM pin diodes of A's flow, the clamp placement of B's ECO
+# and the strict antenna check changed flow.mk, flow/grt.tcl,
+# flow/eco.tcl, eco/stepping_b.tcl and eco/layout_b.mk, and the layouts
+# laid out with them changed five views of A and five of B (the Liberty
+# and SDC files of views/ and views/b), so release-2.0-inputs fails on
+# those 15 files and is not part of ci.
 RELEASE_2_COMMIT     := 92a82df
 RELEASE_2_INPUTS     := design.json rtl tb model tests flow constraints eco scripts lp hs sa sa_c views \
                         flow.mk gds.mk views.mk xor.mk scan_flush.mk xcheck.mk units.mk \

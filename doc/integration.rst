@@ -15,24 +15,12 @@ pass-through, runs on two asynchronous clocks (``clk_core`` at 120 MHz
 and ``clk_cap`` at 100 MHz) and has one supply pair. Its ports and modes
 are those of the interface specification. Every figure here describes
 the A stepping unless it names B, and comes from the final database and
-sign-off of run route-9 (runs/route-9.rst) for A and of run eco-b-5
-(runs/eco-b-5.rst), the metal-only ECO of route-9, for B. Both runs come
-from the working copy; release 2.0 (runs/release-2.0.rst) rebuilt both
-final databases byte for byte on a clean clone and signed them off
-again with the same figures.
-Their sign-off ends in SIGNOFF OPEN with only the size check open
-(73,588 logic cells for A and 73,502 for B, against at most 49,500),
-and every other check that applies passes.
-
-Route-9 has eight nets into three SRAMs over the antenna ratio of 200,
-six of them over the allowance of 220, which sign-off does not see
-(runs/route-10.rst). A's database of record is therefore run route-10,
-laid out again with an antenna diode at every SRAM pin. Its views in
-views/ are route-10's, and its sign-off figures differ from route-9's as
-follows: clk_core setup +0.295 ns, hold +0.056 ns, removal +0.152 ns,
-power 107.3 mW, skew 0.771 ns, routed utilization 61.0%. B has not yet
-been rebuilt on route-10 (runs/eco-b-6.rst), so views/b and B's figures
-remain eco-b-5's, on route-9.
+sign-off of run route-10 (runs/route-10.rst) for A and of run eco-b-7
+(runs/eco-b-7.rst), the metal-only ECO of route-10, for B. A has an
+antenna diode at every SRAM pin. Sign-off ends in SIGNOFF OPEN for
+both, with only the size check open (73,588 logic cells for A and
+XXB_CELLS for B, against at most 49,500), and every other check that
+applies passes.
 
 2. Outline
 ==========
@@ -95,18 +83,18 @@ of a port register's arrival from the mean.
    ========  =======  ===============  ==============  =============  ====================
    Clock     Corner   Mean, sign-off   Range, report   Skew, report   Port skew, sign-off
    ========  =======  ===============  ==============  =============  ====================
-   clk_core  slow     3.174            2.891 to 3.698  0.807          0.096
-   clk_core  typical  2.039            \-              \-             0.068
-   clk_core  fast     1.410            1.147 to 1.487  0.340          0.050
-   clk_cap   slow     1.301            1.199 to 1.444  0.244          0.159
-   clk_cap   typical  0.844            \-              \-             0.105
-   clk_cap   fast     0.593            0.493 to 0.613  0.120          0.074
+   clk_core  slow     3.173            2.887 to 3.697  0.810          0.105
+   clk_core  typical  2.039            \-              \-             0.079
+   clk_core  fast     1.410            1.147 to 1.485  0.338          0.061
+   clk_cap   slow     1.304            1.204 to 1.458  0.253          0.157
+   clk_cap   typical  0.846            \-              \-             0.103
+   clk_cap   fast     0.594            0.495 to 0.613  0.118          0.073
    ========  =======  ===============  ==============  =============  ====================
 
 The port skew above is in func mode, where the specification's limit is
 0.5 ns. With the scan port registers counted in shift and capture mode it
-is 0.301 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
-at most 94.7 ps at the typical corner. The Liberty views carry each tree
+is 0.303 ns on clk_core at the slow corner, against 1.2 ns. Clock slew is
+at most 100.2 ps at the typical corner. The Liberty views carry each tree
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock
 pin, so the chip's tree can balance the block against the chip's registers.
 
@@ -147,7 +135,7 @@ each clock, and loads of 20 fF on the egress and pass-through outputs and
 10 fF on the others. At the slow corner the data inputs present 3 to
 8 fF, except most ``cap_in_data`` and ``cap_in_side`` bits, which run on
 block wire to buffers in the corridor and present up to 0.19 pF. The
-clock pins present 0.1261 pF (clk_core) and 0.1014 pF (clk_cap).
+clock pins present 0.1256 pF (clk_core) and 0.1012 pF (clk_cap).
 
 6. Resets
 =========
@@ -197,7 +185,7 @@ or east edge with a TopMetal2 strap of its own.
 Static IR drop is 0.154% (1.84 mV) on VSS and 0.138% (1.66 mV) on VDD,
 against the specification's limit of 3% per rail, and B's sign-off finds
 the same. The analysis held every TopMetal2 pin shape at the ideal
-supply and drew the 107.2 mW of the bench's workload run at the typical
+supply and drew the 107.3 mW of the bench's workload run at the typical
 corner, with glitch power left out, so both figures are estimates.
 Dynamic drop was not analysed.
 
@@ -210,7 +198,7 @@ therefore routes no signal and no supply across the block, where the
 block's own grid takes both top metals at a 37.8 um strap pitch. The
 block's GDS carries its own density fill for Activ, Metal1 to Metal5
 and both top metals, so the chip's fill leaves the outline free.
-The fill places no GatPoly shapes. The cells give GatPoly 19.25 to
+The fill places no GatPoly shapes. The cells give GatPoly 19.19 to
 27.90% in every window, and the density deck passes.
 
 9. Views and corners
@@ -249,10 +237,10 @@ of the final database. Those of A and B are:
 
 .. code-block:: text
 
-   A bahia_cfar.gds (6_final.gds)  37737a7f78f586816d228f52646ea5860a85646e08729805e30f614f4e9399c4
-   A 6_final.odb                   db89ae9c15d9c966030d53b51734e78af09ce059e699727168f416c83d72b60e
-   B bahia_cfar.gds (6_final.gds)  69b8104915a37ae9b20fbd12b13a2472b3daa7c880998c78c3f81a8e4a108c53
-   B 6_final.odb                   7e6676f28118f8c14e2f2ddc6aa2b3a8d72b96ef1bf716c3e4904cbd23a0624e
+   A bahia_cfar.gds (6_final.gds)  f45c6d504764072c19cf3a5e94e8bf5f9cc5d927e019294b90b009d50a031da3
+   A 6_final.odb                   ffe44d985098b5f0abefbe5ee210892d21667ddea9c1b923a8978cecf1dfc82a
+   B bahia_cfar.gds (6_final.gds)  6f4326b170b24e4443197f6b871f14d369fb13fc5daa47617cdbf27c6d12d309
+   B 6_final.odb                   1288aad865f93ee1d1825c17a31e4820713ad9bf8a967a860769dde5b0fd8691
 
 10. Steppings
 =============
@@ -267,14 +255,14 @@ the residual writes 1 instead of 0.
 
 B's views are in views/b. Their LEF and SDC equal A's (B's SDC keeps A's
 port reference registers, since B keeps A's clock tree). B's Liberty
-keeps A's output transitions and area and, within 0.8 fF, A's pin
-capacitances. Of its 10,953 timing values at each corner, 3,382 differ
-from A's. The ``clk_core`` clock-tree arcs lie 7.7 to 8.0 ps later than
-A's at the slow corner and 4.5 ps later at the fast corner, and the
-arcs of the ``clk_core`` ports move with them by up to 7.3 ps (slow) and
-4.5 ps (fast). The ``clk_cap`` arcs and the ``cap_*`` ports differ by
-at most 2.3 ps. The clock tree's cells and wires are A's, so the shift
-comes from the extraction of the wires beside it.
+keeps A's area and, within 0.1 fF, A's pin capacitances. Of the 5,902
+values of its timing tables, 3,370 differ from A's at the slow corner
+and 2,086 at the fast corner. The ``clk_core`` clock-tree arcs lie 6.8
+to 10.8 ps later than A's at the slow corner and 4.2 to 5.4 ps later at
+the fast corner, and the arcs of the ``clk_core`` ports move by up to
+6.9 ps (slow) and 4.2 ps (fast). The ``clk_cap`` arcs and the ``cap_*``
+ports differ by at most 0.4 ps. The clock tree's cells and wires are
+A's, so the shift comes from the extraction of the wires beside it.
 
 11. Spare cells
 ===============
@@ -282,22 +270,26 @@ comes from the extraction of the wires beside it.
 Spare groups stand on a 100 um grid, so every placed cell lies within
 100 um of one. Each holds a scan flop (sg13g2_sdfrbpq_1) on clk_core, the
 core reset and a scan chain, and a NAND2, NOR2, AND2, OR2, AOI21, MUX2
-and inverter with inputs tied low. The block has 496 groups, 3.41% of the
+and inverter with inputs tied low. The block has 496 groups, 3.40% of the
 cell area.
 
 In each lane B takes one whole group for the overflow bit and 16 single
 cells for the zero clamp, which ORs A's write data bit 0 with the NOR of
-its bits 15 to 1 (b_1_spares.rpt of B's ECO). Each clamp cell is the
-nearest unused one whose pins no clock wire covers by half or more, so a
-lane's clamp draws on five groups, 18.9 to 130.9 um from its write data
-bit 0 register. A signal that the overflow logic takes from a net whose
-driver lies more than 200 um from the overflow group reaches it through
-spare inverters, one near each point that divides the way into equal
-parts of at most 200 um, because a long new wire on a single gate input
-breaks the antenna rule and a metal-only change can add no diode. B uses
-31 such inverters, one to four on each of 12 taps. After B, 441 groups
-are untouched, and the clamp and repeater groups keep every cell that B does
-not use. The spare cells left after B are listed below.
+its bits 15 to 1 (b_1_spares.rpt of B's ECO). A lane's write data
+registers lie up to 300 um apart, so the clamp's cells are taken along
+the way from them to bit 0, from unused cells whose pins no clock wire
+covers by half or more, and a lane's clamp draws on seven to ten groups.
+A signal that the overflow logic takes from a net whose driver lies
+more than 200 um from the overflow group reaches it through spare
+inverters, one near each point that divides the way into equal parts of
+at most 200 um. A long new wire on a single gate input breaks the
+antenna rule, and a metal-only change can add no diode, so no new wire
+runs more than 200 um into an inverter's or NOR2's input, and less into
+a smaller gate in proportion to its gate area. The clamp's longest wire
+is 76% of that. B uses 31 inverters as repeaters, one to four on each of
+12 taps. After B, 430 groups are untouched, and the clamp and repeater
+groups keep every cell that B does not use. The spare cells left after
+B are listed below.
 
 .. table:: Spare cells left after B
 
@@ -306,10 +298,10 @@ not use. The spare cells left after B are listed below.
    ==================  ==============
    sg13g2_sdfrbpq_1    492
    sg13g2_nand2_1      476
-   sg13g2_nor2_1       475
+   sg13g2_nor2_1       474
    sg13g2_and2_1       488
    sg13g2_or2_1        488
-   sg13g2_a21oi_1      473
+   sg13g2_a21oi_1      474
    sg13g2_mux2_1       492
    sg13g2_inv_1        457
    ==================  ==============
@@ -338,10 +330,10 @@ arcs of the two views at the clock pins are given below, rise and fall.
    ========  =======  ======================  ======================  ======================  ======================
    Clock     Corner   A min_clock_tree_path   A max_clock_tree_path   lp min_clock_tree_path  lp max_clock_tree_path
    ========  =======  ======================  ======================  ======================  ======================
-   clk_core  slow     2.641, 2.632            3.409, 3.498            2.001, 1.894            2.167, 2.102
-   clk_core  fast     1.178, 1.179            1.535, 1.575            0.833, 0.803            0.945, 0.920
-   clk_cap   slow     1.045, 1.090            1.278, 1.323            1.560, 1.491            1.644, 1.598
-   clk_cap   fast     0.493, 0.514            0.620, 0.642            0.665, 0.642            0.708, 0.700
+   clk_core  slow     2.638, 2.629            3.409, 3.498            2.001, 1.894            2.167, 2.102
+   clk_core  fast     1.178, 1.179            1.533, 1.573            0.833, 0.803            0.945, 0.920
+   clk_cap   slow     1.050, 1.094            1.291, 1.333            1.560, 1.491            1.644, 1.598
+   clk_cap   fast     0.496, 0.516            0.620, 0.642            0.665, 0.642            0.708, 0.700
    ========  =======  ======================  ======================  ======================  ======================
 
 The clock report gives a clk_core mean insertion of 2.214 ns (slow)
@@ -354,7 +346,7 @@ and scan input drives one sg13g2_buf_1 at its pin, and ``scan_en`` and
 ``test_mode`` drive one sg13g2_buf_4 each.
 
 Power in the workload run at the typical corner is 72.8 mW, against
-A's 107.2 mW. The split by group below divides each sign-off run's own
+A's 107.3 mW. The split by group below divides each sign-off run's own
 power table (one row per instance) with scripts/power_groups.tcl, and
 its groups add up to that run's power figures.
 
@@ -363,13 +355,13 @@ its groups add up to that run's power figures.
    ===========================  ======  ======
    Group                        A       lp
    ===========================  ======  ======
-   Clock buffers, all levels     52.44   17.54
+   Clock buffers, all levels     52.49   17.54
    Clock gates                    1.06    2.14
-   Registers                     35.20   35.21
+   Registers                     35.19   35.21
    SRAMs                          6.79    6.79
    Hold buffers                   1.06    0.49
    Data logic                    10.65   10.60
-   Total                        107.20   72.77
+   Total                        107.25   72.77
    ===========================  ======  ======
 
 What differs from A and B at the boundary: the clock-tree arcs and
@@ -435,7 +427,7 @@ Each data, reset and scan input drives one sg13g2_buf_1 at its pin, and
 ``scan_en`` and ``test_mode`` drive one sg13g2_buf_4 each.
 
 Power in the workload run at the typical corner is 85.8 mW, against
-the derivative's 72.8 mW at 120 MHz and A's 107.2 mW. The SRAMs and the
+the derivative's 72.8 mW at 120 MHz and A's 107.3 mW. The SRAMs and the
 data logic grow by the ratio of the clocks (1.17), the registers by
 1.18, the clock buffers by 1.20 and the clock gates by 1.24, while the
 hold buffers take less. The split by group, made as in section 12,
@@ -635,8 +627,8 @@ against these views.
 
 The following items are open at hand-off:
 
-- A's clk_core tree misses the skew target of 0.40 ns, with 0.807 ns at
-  the slow corner in the clock report and 0.769 ns in sign-off. The port
+- A's clk_core tree misses the skew target of 0.40 ns, with 0.810 ns at
+  the slow corner in the clock report and 0.771 ns in sign-off. The port
   budgets count from the mean arrival, so the chip sees the port skew of
   section 4, not the internal skew.
 - The kit's extra DRC rules were not run.
@@ -645,10 +637,19 @@ The following items are open at hand-off:
   and Metal5 as planned (9.3% of their wire on Metal4 and Metal5). The
   abstract obstructs every layer over the outline (section 8), so the
   chip sees no difference.
-- Release 2.0 holds the six designs of this hand-off. Its release-bar
-  runs (A and B) fail on the size check alone, and the derivatives had
-  none. Releases 1.0 to 1.3 hold the design before the masking
-  corrections.
+- A's and B's layouts of record (route-10 and eco-b-7) are in no
+  release and had no release-bar run. Release 2.0 holds the four
+  derivatives of this hand-off, with route-9 and eco-b-5 as A and B,
+  which have no SRAM pin diodes. Its release-bar runs of A and B fail on
+  the size check alone, and the derivatives had none. Releases 1.0 to
+  1.3 hold the design before the masking corrections.
+- Sign-off's antenna check reads the SRAM abstracts, which hold neither
+  the gates nor the wire inside the macros. A stricter copy of the kit's
+  antenna deck on the GDS stands in (``make antenna-strict`` and
+  ``antenna-strict-b``). The derivatives' flows place no SRAM pin
+  diodes, and their GDS were not checked with that deck, so nets into
+  and out of their SRAMs may break the antenna rule although sign-off
+  passes them.
 - The size check is open for every design: the netlist has about 2.2
   times the planned 33,000 cells.
 - The GDS carries the time of writing in its library and cell headers,

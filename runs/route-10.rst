@@ -155,6 +155,24 @@ paths keep +0.614 ns or more, and the reserves are 3.411 and 3.227 ns.
    clk_core  slow     16570      2.887      3.697      3.331      0.810      170      0.111
    clk_core  fast     16570      1.147      1.485      1.340      0.338      170      0.058
 
+Rebuild
+=======
+
+``make final`` at commit 8d276e5 on another machine, from an empty build
+folder, gave a final database with the same final-stage figures
+(setup +0.295 ns, hold +0.056 ns, recovery +3.131 ns), 16 antenna
+nets after routing as above, and views that equal the committed ones
+byte for byte (6 of 6), with the same layout and clock pictures. The
+first build kept no checksum of its final database, so the rebuild's
+stands for route-10:
+
+.. code-block:: text
+
+   6_final.odb  ffe44d985098b5f0abefbe5ee210892d21667ddea9c1b923a8978cecf1dfc82a
+   6_final.gds  f45c6d504764072c19cf3a5e94e8bf5f9cc5d927e019294b90b009d50a031da3
+
+B's ECO eco-b-7 (runs/eco-b-7.rst) starts from it.
+
 Not run or left out: the kit's extra DRC rules, DRC and LVS inside the
 SRAMs, and glitch power, as in route-9. The strict deck ran on A's and
 B's GDS only; the derivatives were not checked with it.
