@@ -19,7 +19,7 @@ sign-off of run route-10 (runs/route-10.rst) for A and of run eco-b-7
 (runs/eco-b-7.rst), the metal-only ECO of route-10, for B. A has an
 antenna diode at every SRAM pin. Sign-off ends in SIGNOFF OPEN for
 both, with only the size check open (73,588 logic cells for A and
-XXB_CELLS for B, against at most 49,500), and every other check that
+73,502 for B, against at most 49,500), and every other check that
 applies passes.
 
 2. Outline

@@ -85,3 +85,4 @@ release-2.0-sa,2026-12-28,92a82df,6_final,0.500,0.000,2.594,0.081,0,0,1820110,67
 release-2.0-sa-c,2026-12-28,92a82df,6_final,0.462,0.000,,0.081,0,0,1820110,67.4,"release 2.0, bahia_cfar-sa-c: same clone after sa; final database equal to sa-c-7's byte for byte; make signoff-sa-c SIGNOFF OPEN (30 passed, size open; goals pass); own checks pass (release-2.0.rst)"
 route-10,2026-12-29,5570ca8,6_final,0.295,0.000,,0.056,0,0,2164020,61.0,"A from synthesis with an antenna diode at every SRAM input and every gate an SRAM output drives (1685 diodes); route 0 markers, 0 antenna nets; SIGNOFF OPEN (29 passed, size open); strict antenna check passes (2 gates at 200.2, none over 220; route-9 rebuilt on a clean clone: 12 over 220, worst 254.2); own checks pass; working copy (route-10.rst)"
 eco-b-6,2026-12-29,5570ca8,b_2_route,,,,,0,0,,,"B on route-10: rewiring of 286 nets, route in 3 rounds to 0 markers but 1 antenna net (lane 3 masker write data bit 12 at a spare NOR2 input, 207.85 on Metal3 against 200); stopped with FLW-0102; a jumper margin of 50% gave the same net and was dropped; no B on route-10 (eco-b-6.rst)"
+eco-b-7,2026-12-30,4b6c555,6_final,0.295,0.000,,0.057,0,0,2164020,61.0,"B on route-10 with the clamp cells along their wires (longest 76% of its reach): route 27, 3, 0 markers and 0 antenna nets; 313 nets changed, 0 of 5767 clock nets; strict antenna check passes (2 gates at 200.2, as in A, none over 220); SIGNOFF OPEN (30 passed, size open: 73502 cells); power 107.3 mW; own checks and the ECO's five bad cases pass (eco-b-7.rst)"

@@ -16,19 +16,19 @@ bahia_cfar,timed_endpoints,106484
 bahia_cfar,wire_length_um,5.78694e+06
 bahia_cfar-b,bench_latency_cycles,470
 bahia_cfar-b,bench_shot_cycles,520
-bahia_cfar-b,cell_area_um2,2.15482e+06
+bahia_cfar-b,cell_area_um2,2.16402e+06
 bahia_cfar-b,core_area_um2,4.75701e+06
 bahia_cfar-b,die_area_um2,4.96093e+06
 bahia_cfar-b,excepted_endpoints,12
 bahia_cfar-b,exceptions,9
-bahia_cfar-b,hold_slack_ns,0.066517
+bahia_cfar-b,hold_slack_ns,0.056532
 bahia_cfar-b,max_delays_ns,18.333
 bahia_cfar-b,period_ns,8.333
-bahia_cfar-b,power_mw,107.224
-bahia_cfar-b,setup_slack_ns,0.385069
+bahia_cfar-b,power_mw,107.27
+bahia_cfar-b,setup_slack_ns,0.295183
 bahia_cfar-b,synth_cells,149520
 bahia_cfar-b,timed_endpoints,106496
-bahia_cfar-b,wire_length_um,5.78733e+06
+bahia_cfar-b,wire_length_um,5.80225e+06
 bahia_cfar-hs,bench_latency_cycles,470
 bahia_cfar-hs,bench_shot_cycles,520
 bahia_cfar-hs,cell_area_um2,1.9716e+06

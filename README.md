@@ -26,22 +26,17 @@ doc/img/clock_tree.png.
 **No level is signed off.** The designs below carry the masker's rules
 of the interface specification (kept targets and strong count in
 section 6.3, the pass-2 target in section 6.4, the B clamp in section
-9.1). A (route-10) has an antenna diode at every SRAM pin and passes
-the strict antenna check of its GDS (`make antenna-strict`), which
-route-9 failed with 12 gates inside three SRAMs over the ratio. **B is
-not yet rebuilt on route-10**: its ECO (eco-b-6) stops at its route,
-where one rewired net reads 207.85 on Metal3 against 200, and a
-metal-only change can add no diode, so `make signoff-b` stops there.
-The B of record, eco-b-5, is an ECO of route-9, without the SRAM pin
-diodes, and fails the strict check as route-9 does (12 gates over 220,
-worst 254.2, on a clean-clone rebuild equal to eco-b-5). The four
+9.1). A (route-10) has an antenna diode at every SRAM pin, and B
+(eco-b-7) is its metal-only ECO. Both pass the strict antenna check of
+their GDS (`make antenna-strict`, `antenna-strict-b`), which route-9
+failed with 12 gates inside three SRAMs over the ratio. The four
 derivatives form
 release 2.0 (runs/release-2.0.rst): each was rebuilt and signed off on
 a clean clone of the release commit's inputs, and each final database
 equals, byte for byte, the one of the run named below
 (signoff/release-2.0-databases.sha256; the stage inputs in
 signoff/release-2.0-inputs.sha256). Release 2.0's A and B are route-9
-and eco-b-5.
+and eco-b-5, which have no SRAM pin diodes.
 Sign-off ends in SIGNOFF OPEN at best, because the size check is open
 for every configuration: A's synthesis has 73,588 logic cells against
 at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
@@ -49,7 +44,7 @@ at most 49,500, 2.2 times the planned 33,000 (signoff/pending).
 | Design | Run | State |
 |---|---|---|
 | A, bahia_cfar | route-10 (runs/route-10.rst) | laid out with SRAM pin diodes; sign-off SIGNOFF OPEN, 29 passed, size open; setup +0.295 ns, hold +0.056 ns, power 107.3 mW, skew 0.771 ns (sign-off); own checks pass, strict antenna check passes (2 gates at 200.2, none over 220) |
-| B, bahia_cfar-b | eco-b-5 (runs/eco-b-3.rst to runs/eco-b-5.rst); eco-b-6 (runs/eco-b-6.rst) failed | eco-b-5: metal-only ECO of route-9, without SRAM pin diodes, strict antenna check fails (12 gates over 220); `make signoff-b` SIGNOFF OPEN, 30 passed, size open; 304 nets changed, 0 clock nets, 0 cells added or moved; setup +0.385 ns, hold +0.067 ns, power 107.2 mW; own checks pass |
+| B, bahia_cfar-b | eco-b-7 (runs/eco-b-3.rst to runs/eco-b-7.rst) | metal-only ECO of route-10; `make signoff-b` steps SIGNOFF OPEN, 30 passed, size open; 313 nets changed, 0 clock nets, 0 cells added or moved; setup +0.295 ns, hold +0.057 ns, power 107.3 mW; own checks pass, strict antenna check passes (2 gates at 200.2, as in A, none over 220) |
 | Low-power derivative, bahia_cfar-lp | lp-6 (runs/lp-6.rst, runs/lp-7.rst) | laid out; `make signoff-lp` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.549 ns, power 72.8 mW, skew 0.165 ns; own checks pass; lp-7 rebuilt the same final database with the current scripts |
 | Speed grade, bahia_cfar-hs | hs-8 (runs/hs-8.rst, runs/hs-9.rst) | laid out; `make signoff-hs` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.433 ns at 7.143 ns, skew 0.301 ns, power 85.8 mW; own checks pass; hs-9 rebuilt the same final database on a clean clone |
 | Compact derivative, bahia_cfar-sa | sa-7 (runs/sa-5.rst to runs/sa-7.rst) | laid out; `make signoff-sa` SIGNOFF OPEN, 29 passed, size open, goals pass; setup +0.500 ns, power 69.1 mW, skew 0.190 ns; own checks pass |
@@ -64,7 +59,7 @@ scripts and checks run at their release commits 384d165, 524c3ee,
 0a7aed9 and d5fe65d, and the C stepping of run sa-c-1 at a65a5ab.
 
 The figures of A below are from route-10, whose synthesis and
-floorplan equal route-8's, and those of B from eco-b-5 on route-9. The
+floorplan equal route-8's, and those of B from eco-b-7 on route-10. The
 block ships as stepping A and as stepping B, a
 metal-only ECO of A with two egress changes (interface specification,
 section 9).
@@ -87,7 +82,7 @@ section 9).
 | Electrical | Liberty and SDC limits | 0 pins over slew, capacitance or fanout (the ECO buffers one SRAM output, 64.5 fF at its extraction) | route-10 sign-off |
 | Power | - | 107.3 mW, workload run, typical corner | route-10 sign-off |
 | Static IR drop | at most 3% per rail | 0.138% (1.66 mV) VDD, 0.154% (1.84 mV) VSS | route-10 sign-off |
-| Routing, antennas, parasitics | clean | 0 markers, sign-off's antenna check clean, every loaded net extracted; strict antenna check on the GDS: 2 gates at 200.2 on Metal3 (a scan flop's input), none over 220 (route-9: 12 gates over 220, worst 254.2, all inside SRAMs) | route-10 sign-off and `make antenna-strict` |
+| Routing, antennas, parasitics | clean | 0 markers, sign-off's antenna check clean, every loaded net extracted; strict antenna check on the GDS: 2 gates at 200.2 on Metal3 (a scan flop's input), none over 220 (route-9: 12 gates over 220, worst 254.2, all inside SRAMs) ; B the same | route-10 sign-off, `make antenna-strict`, eco-b-7 `make antenna-strict-b` |
 | DRC and LVS | clean, no waiver | main and density decks clean; LVS passes (SRAMs as black boxes); the kit's extra rules not run | route-10 sign-off |
 | Hand-off views | rebuilt views equal the committed ones | 6 of 6 | route-10 sign-off rebuilt |
 | Spare cells | at least 2% of cell area, every cell within 100 um | 496 groups, 3.40%, every cell covered | route-10 floorplan check |
@@ -96,7 +91,7 @@ section 9).
 | Function and logic: bench, gate-level simulation, equivalence, crossings, structure | pass | pass (12 bench runs, 24 gate-level runs) | route-10 sign-off |
 | Line and branch coverage | at least 90% | 99.26% and 98.11% | route-10 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | route-10 sign-off |
-| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 304 nets changed, 0 of 5,767 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; write data bit 0 setup +1.935 ns and hold +0.298 ns or more (func); equivalence passes; SIGNOFF OPEN, 30 passed, size open (73,502 logic cells) | eco-b-5 |
+| B stepping | metal-only, no cell added, removed, moved or resized; no change below Metal1 | 313 nets changed, 0 of 5,767 clock nets; 0 cells added, removed, resized or moved; 0 of 11 base layers differ; changed paths setup +1.535 ns and hold +0.093 ns or more (func); equivalence passes; SIGNOFF OPEN, 30 passed, size open (73,502 logic cells) | eco-b-7 |
 
 Notes on what the passes cover, from the sign-off run's own notes:
 
@@ -143,7 +138,7 @@ Open:
   in route-10's ECO against 661); what limits both is in runs/route-6.rst.
 - The release-bar runs of release 2.0 fail on the size check alone (A
   30 passed, B 31 passed; runs/release-2.0.rst). The derivatives,
-  and route-10 had no release-bar run.
+  route-10 and eco-b-7 had no release-bar run.
 - The strict antenna check (`make antenna-strict`) has run on A's and
   B's GDS only. The derivatives' flows place no SRAM pin diodes, and
   their GDS have not been checked with it, so nets into and out of their
@@ -455,11 +450,13 @@ databases and B's source stamp (`make release-inputs`,
 at the release commits 384d165, 524c3ee, 0a7aed9 and d5fe65d. The
 masking corrections changed those inputs, so CI no longer runs them.
 The input check of release 2.0 (`make release-2.0-inputs`) passes at
-commit 03cf49f. The SRAM pin diodes of A's flow and the strict antenna
-check in B's sign-off changed five of its inputs (flow.mk,
-flow/repair.tcl, flow/grt.tcl, flow/eco.tcl and eco/layout_b.mk), so it
-now fails on those five, and CI runs only the failing case of the
-database check (`release-2.0-databases-bad`).
+commit 03cf49f. Since then the SRAM pin diodes of A's flow, the clamp
+placement of B's ECO and the strict antenna check changed five of its
+script inputs (flow.mk, flow/grt.tcl, flow/eco.tcl, eco/stepping_b.tcl
+and eco/layout_b.mk), and A's and B's new layouts changed the Liberty
+and SDC views in views/ and views/b (ten files; the two LEF files are
+unchanged). It now fails on those 15 files, and CI runs only the
+failing case of the database check (`release-2.0-databases-bad`).
 
 .ci/run calls it on a clean clone with an empty HOME.
 
